@@ -336,8 +336,8 @@ Segments
 
 Segment 0 is open from reset, with trigger count 0. A valid word with
 ``smp_seg`` high opens the next segment (numbers wrap at 256), and its clock
-count is that segment's trigger count. A marker in the valid word that directly
-follows a marker word is ignored and sets the status bit ``MARKER_IGNORED``.
+count is that segment's trigger count. A marker in the next valid word after a
+marker word is ignored (words with ``smp_valid`` low do not count) and sets the status bit ``MARKER_IGNORED``.
 Segments must be at least two words long.
 
 A pulse belongs to the segment of the word that holds its trailing crossing.
@@ -373,8 +373,11 @@ Segment header
      - zero
      -
 
-A read of the open segment returns its running values. A read of a segment that
-has not been opened since reset returns an undefined header.
+A read of a segment that has not closed returns its trigger count with the
+``first`` and ``count`` that stand at the read: the running values for the
+segment that collects records, and count 0 with the next sequence number for a
+later one. A read of a segment that has not been opened since reset returns an
+undefined header.
 
 
 Summary tree
@@ -513,7 +516,8 @@ Responses
      - 0x8
      - 4, status
      - Node reads; record reads; walk cycles; bits 7:0 longest record-read
-       latency in cycles and bits 31:16 off-chip records. Status 0 complete,
+       latency in cycles (0 with no record read), bits 15:8 zero and bits 31:16
+       off-chip records. Status 0 complete,
        1 aborted by ``ARM``, 2 index not armed
    * - ``ACK``
      - 0x9
@@ -543,8 +547,9 @@ Responses
    * - ``OFFCHIP``
      - 0x7
      - 2, leaf index
-     - Leaf's first sequence number (bits 19:0); bits 15:0 records of the leaf
-       that are not on chip and bits 30:16 the leaf's count
+     - First word: the leaf's first sequence number in bits 19:0. Second
+       word: records of the leaf that are not on chip in bits 15:0, the leaf's
+       count in bits 30:16
    * - ``ERROR``
      - 0xF
      - 0, code
@@ -581,9 +586,13 @@ order, and descends only into nodes that overlap and are not empty.
 A node that is still open in the index (the open leaf, level-1 or level-2 node,
 or a level-2 node whose write is pending) is read from the index's running
 values, so a query of the latest window during acquisition sees every record
-accepted before the node is read.
+accepted at least two cycles before the node is read. Such a read counts as a
+node read.
 
-The trailer counts every node read and every record read. Each read takes two
+The trailer counts every node read and every record read. Node reads are the
+overlapping level-2 nodes, and below them the overlapping children of every
+non-empty node above the zoom level. A leaf count saturates at 32,767, so a
+leaf with more records returns its first 32,767 only. Each read takes two
 cycles, so walk cycles are twice the reads when the response FIFO never fills.
 Walk cycles run from the cycle in which the first read address is loaded and
 do not count cycles in which the walk waits for room in the response path. The
@@ -674,16 +683,16 @@ Enable and disable
 ^^^^^^^^^^^^^^^^^^
 
 Enabling a rule (its bit going from 0 to 1) clears its open pulse, its
-hysteresis state and its previous pulse, and the rule acts on words sampled
-from the second edge after the ``ACK``. Disabling a rule forces its qualifier
+hysteresis state and its previous pulse. The rule acts on every word sampled
+after its ``ACK`` appears on ``hout_data``. Disabling a rule forces its qualifier
 idle at once. A pulse open at that moment is discarded. Pulses that had ended
 still pass through the rule's pipeline, strobe and wait for the builder as
 usual. The rule's clock stops only when its pipeline and its two places are
 empty.
 
-A limit written while its rule is enabled applies to pulses tested from the
-second cycle after the write. A pulse tested in between may be judged on the
-old or the new value.
+A limit written while its rule is enabled applies to every pulse that ends in
+a word sampled after the ``ACK``. A pulse whose trailing crossing is in flight
+when the write lands may be judged on the old or the new value.
 
 
 Memory slots
@@ -753,13 +762,18 @@ and every register. ``rec_valid`` is low during the reset, and the block
 ignores every word up to and including the one sampled at the second
 ``clk_smp`` edge with ``rst_smp_n`` high. The word sampled at the third such
 edge is the first one accepted, with clock count 0. The clear of the index
-then runs (see `Clear`_).
+then runs (see `Clear`_) with epoch 0, and the index stays inactive until the
+next ``ARM``, so a ``QUERY`` before it gets ``TRAILER`` status 2.
 
-On the host side, a sample-domain reset aborts the command in progress. A
-response packet that has been started on ``hout_*`` is completed with words
-``0xF0000001``, and each command that had not received its final response gets
-one ``ERROR`` packet with code 1 (``0xF0000001``). ``hin_ready`` stays low
-until both halves of each crossing FIFO are out of reset.
+On the host side, a sample-domain reset aborts every command that has not
+received its final response header. A response packet that has been started
+on ``hout_*`` is completed with words ``0xF0000001``. Then each aborted command,
+including one whose words are still arriving on ``hin_*`` (its remaining words
+are taken and discarded), gets one ``ERROR`` packet with code 1
+(``0xF0000001``), unless the padded packet was its final response. These words
+come from the host side and do not wait for the FIFOs. ``hin_ready`` stays low
+until both halves of each crossing FIFO are out of reset, and rises within 12
+``clk_host`` cycles after both resets have been released.
 
 Host-domain reset
 ^^^^^^^^^^^^^^^^^

@@ -1,0 +1,189 @@
+Sebastopol-PSI design review
+============================
+
+The plan of ``psi`` was reviewed before design work, against the document
+"Sebastopol-PSI requirements" alone, by working concrete cases through it:
+ordinary operation, limits, errors and mode changes, and the budgets. Every
+finding below comes with a case that fails on the plan. The plan was then
+fixed, and the document "Sebastopol-PSI specification" and the document
+"Sebastopol-PSI interface" carry the fixes. No requirement was eased.
+
+Rows R1 to R11 are the findings of that review. Rows C1 to C6 are faults that
+also held for the plan and are fixed in the specification as stated. Where a C
+row changes the fix of an R row, the R row says so.
+
+The last column names the testbench run or flow run that must show the fix.
+None of these runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The walk saw only written nodes. With B = 10, 392 us after arm,
+       level-2 node 0 and level-1 node 5 are still open, so a query of the
+       last 300 us prunes node 0 and returns one leaf instead of 34.
+     - high
+     - When the walk addresses an open or pending node, the node register
+       loads the index builder's accumulator. The select is registered at the
+       read edge, so the multiplexer is outside the walk loop.
+     - live, zoom
+   * - R2
+     - The record buffer wraps after 1,024 records while leaves still point
+       at old slots. At 1 MHz pulses and B = 10, a query of leaf 200 at 5 ms
+       returns record 4,852 as a row of leaf 200, with no error.
+     - high
+     - The query engine checks by sequence number that a record is among the
+       last 1,024, and after the read that its end time lies in the leaf's
+       span. A failing record is counted as off chip. Amended by C4 and C6.
+     - wrap
+   * - R3
+     - The 64-bit node word did not hold its fields. Two 24-bit width
+       extremes and a 10-bit pointer leave 6 bits of count, so a leaf
+       overflows at 64 records (B of 7 or more at the full rate).
+     - high
+     - The node word holds a 20-bit pointer, a 15-bit saturating count, an
+       epoch bit, and 14-bit floating width minimum and maximum rounded
+       outward.
+     - saturation, zoom
+   * - R4
+     - Segment headers written at the marker took records of the previous
+       segment. Pulses that end just before the marker reach the arbiter at
+       least three cycles later and leave over up to 16 cycles, so up to
+       2 x RULES records are counted in the wrong segment.
+     - medium
+     - Pulses are tagged with their segment at pulse end. A header closes when
+       the first record of a later segment is accepted, and an empty segment
+       closes once no pulse of it can still arrive.
+     - segments, backpressure
+   * - R5
+     - ``rule_hit`` was to pulse for every qualified pulse, but two pulses of
+       one rule in one word give one bit in one cycle.
+     - medium
+     - ``rule_hit[r]`` is high for one cycle, 10 cycles after the word, when
+       at least one pulse of rule r qualified in it. The records still carry
+       both pulses.
+     - qualifier
+   * - R6
+     - The far side of a crossing FIFO learned of a reset two clocks late.
+       After ``rst_host_n`` alone, the sample side can see the reset write
+       pointer before its own reset and execute a 16-word-old command. After
+       ``rst_smp_n`` alone, ``hin_ready`` stays high for two host edges.
+     - high
+     - Both FIFO halves are reset on a reset of either domain, and the ports
+       stay closed until both halves have cleared. The decoder drops a partial
+       packet. The plan asserted the far half asynchronously, which C3
+       replaces.
+     - resets
+   * - R7
+     - Gating a disabled rule slice froze its pipeline. A ``rule_hit`` loaded
+       at the disable edge stays high, and a frozen pulse comes out on enable
+       with an old end time, breaking the end-time order that the index needs.
+     - high
+     - The qualifier is idle while the slice drains, and enable clears the
+       pulse state. Width and interval saturate. The condition for closing the
+       gate is that of C1.
+     - enable
+   * - R8
+     - Arm had no boundary. A pulse that ended 3 clocks before arm is indexed
+       at leaf 2^44 - 3 and stops the index, and a query running during arm
+       mixes two acquisitions.
+     - high
+     - Only records whose end time is at or after the arm count are indexed,
+       arm aborts a query in flight, and the epoch bit makes old nodes read as
+       empty. The clear is completed before the index is active (C5).
+     - arm
+   * - R9
+     - The east macro column could not hold its channel logic. With 40 um
+       halos on both sides of a 70 um channel no row remains, and moving the
+       registers to the channel mouth puts up to 814 um of wire on SRAM
+       outputs limited to 64 fF.
+     - high
+     - Facing macros stand 90 um apart (10 um keep-out at the pin edges,
+       70 um of rows) and back-to-back macros 20 um. The column is 1,458 um
+       and leaves 162 um for the east output stage.
+     - first placement
+   * - R10
+     - The record builder's 1,800 cells were below its flop count. Two
+       108-bit pending entries for each of 8 rules are 1,728 flops before the
+       output buffer.
+     - medium
+     - The queues are charged to the rule slice (3,100 cells each) and the
+       record builder is 1,700. The block is about 34,000 cells at RULES = 8
+       and 31,000 at 7, and the first synthesis sets RULES.
+     - first synthesis, cell count by unit
+   * - R11
+     - SRAM input hold binds at slow. ``A_DIN`` and ``A_BM`` need 1.05 ns and
+       ``A_ADDR`` 0.85 ns of hold at slow, against 0.26 to 0.45 ns of derated
+       clock-to-Q, so about 420 nets fail hold.
+     - medium
+     - About 450 delay cells with rows at the pin edges, or macro clocks early
+       by a designed offset, decided at the first placement. Hold is repaired
+       at both corners.
+     - placed and routed hold
+   * - C1
+     - Disabling a rule stopped the clock of its pending queue with records
+       in it. The oldest-first arbiter then waited on a head that could not be
+       popped, and no further record left the block.
+     - high
+     - The slice clock gate closes only when the slice pipeline and its
+       pending queue are both empty.
+     - enable
+   * - C2
+     - The level-2 write stall took a record slot at every level-2 close. At
+       the full record rate the pending queues overflowed and records were
+       lost.
+     - high
+     - The level-2 write waits for a write slot with no level-1 write while
+       records are still accepted. Only a second level-2 close while one is
+       pending stalls acceptance, for one write slot.
+     - workload, zoom
+   * - C3
+     - A reset of one domain asynchronously cleared FIFO registers (pointers,
+       pointer synchronizers, ``hin_ready``, ``hout_valid``) that fed live
+       logic clocked in the other domain, for example in the middle of a word
+       being taken on ``hout_*``.
+     - high
+     - Each side learns of the other side's reset through a synchronizer,
+       completes a word already offered on ``hout_*``, and clears its own half
+       on its own clock. The ports reopen when both halves have cleared.
+     - resets, the crossings check
+   * - C4
+     - A record overwritten between the sequence check and the read passed
+       both checks. The record accepted at the edge that loads the read
+       address is written into the same slot before the macro latches it, and
+       its end time can lie in the span of a long leaf.
+     - high
+     - The sequence check is repeated at the edge at which the macro latches
+       the address.
+     - wrap
+   * - C5
+     - After a sample-domain reset the epoch register restarts while the
+       macros keep their contents, so old index nodes matched the new epoch
+       and were read as valid.
+     - high
+     - The index is cleared after every sample-domain reset, and ``ARM`` and
+       ``QUERY`` wait for the clear to finish.
+     - arm, resets
+   * - C6
+     - Records of pulses longer than 65,536 clocks were reported as off chip.
+       The record held the leading time, and the end time rebuilt from it and
+       the width (saturated at 2^24 sixteenths, which is 65,536 clocks) fell
+       outside the leaf.
+     - medium
+     - The record holds the trailing timestamp, and the end-time check uses
+       it directly.
+     - windows, and a long-pulse case if the testbench run time allows it
+
+Checked and found sound in the same review: the record read closes in four
+cycles (6.42 to 6.73 ns access at slow against 8.45 ns), the slot rule leaves
+no two users on one SRAM port and sustains one node per two cycles, the
+oldest-first arbiter gives end-time order, the port budgets recompute (4.55,
+2.80, 5.35 and 4.95 ns inside the block), the core of 2,160 x 1,620 um gives
+53% for the first estimate, the walk loop needs about 5.5 ns, the pin counts
+fit every edge, and the DC current limits are far from binding.

@@ -1,0 +1,303 @@
+Sebastopol-PSI integration notes
+================================
+
+``psi`` is delivered as one hard block in IHP SG13G2 for the acquisition ASIC,
+one instance per channel. The core is planned at 2,160 x 1,620 um with nine
+SRAM macros along its east side. Signals use Metal1 to Metal5, the block's power
+grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip. You can route
+TopMetal2 over the whole block.
+
+The block faces its neighbours on all four sides: the front end on the west,
+the memory controller on the east, the host link on the north and the trigger
+unit and the tester on the south. Port behaviour is given in the document
+"Sebastopol-PSI interface". This note gives what you need to place, connect
+and time the block in the chip.
+
+
+Ports by side
+-------------
+
+Budgets are for the functional mode. They are the delay that the chip may use
+outside the block, measured from the clock edge at the block's clock pin. The
+minimum input delay is 0 ns on every port, and the block closes hold at its
+port registers with that assumption. Timing is modelled with an
+``sg13g2_buf_4`` driving each input and 20 fF on each output.
+
+.. list-table:: West
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Outside budget
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - 115 MHz sample clock
+   * - ``rst_smp_n``
+     - in
+     - 1
+     - async
+     - Asynchronous assertion, 50% of the clock for release
+   * - ``smp_data``
+     - in
+     - 128
+     - clk_smp
+     - Input delay 3.90 ns
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk_smp
+     - Input delay 3.90 ns
+   * - ``smp_seg``
+     - in
+     - 1
+     - clk_smp
+     - Input delay 3.90 ns
+
+.. list-table:: East
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Outside budget
+   * - ``rec_data``
+     - out
+     - 128
+     - clk_smp
+     - Output delay 5.65 ns
+   * - ``rec_valid``
+     - out
+     - 1
+     - clk_smp
+     - Output delay 5.65 ns
+   * - ``rec_ready``
+     - in
+     - 1
+     - clk_smp
+     - Input delay 5.65 ns
+
+.. list-table:: North
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Outside budget
+   * - ``clk_host``
+     - in
+     - 1
+     -
+     - 100 MHz host clock, asynchronous to ``clk_smp``
+   * - ``rst_host_n``
+     - in
+     - 1
+     - async
+     - Asynchronous assertion, 50% of the clock for release
+   * - ``hin_data``
+     - in
+     - 32
+     - clk_host
+     - Input delay 4.35 ns
+   * - ``hin_valid``
+     - in
+     - 1
+     - clk_host
+     - Input delay 4.35 ns
+   * - ``hin_ready``
+     - out
+     - 1
+     - clk_host
+     - Output delay 4.35 ns
+   * - ``hout_data``
+     - out
+     - 32
+     - clk_host
+     - Output delay 4.35 ns
+   * - ``hout_valid``
+     - out
+     - 1
+     - clk_host
+     - Output delay 4.35 ns
+   * - ``hout_ready``
+     - in
+     - 1
+     - clk_host
+     - Input delay 4.35 ns
+
+.. list-table:: South
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Outside budget
+   * - ``rule_hit``
+     - out
+     - RULES
+     - clk_smp
+     - Output delay 3.50 ns
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Low in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - Low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - 50% of the shift clock
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - 50% of the shift clock
+
+``RULES`` is fixed by the first synthesis and stated in the README. The block
+keeps the remainder of each period for itself: 4.55 ns on the west, 2.80 ns on
+the east, 5.35 ns on the north and 4.95 ns on the south, after the setup
+uncertainty of 0.25 ns (``clk_smp``) or 0.30 ns (``clk_host``). Every input
+goes to a register at the port, and every output leaves a register through at
+most a 2:1 multiplexer, so a budget that you miss cannot be recovered inside
+the block. Port registers on the east side sit next to their pins because the
+east share is the smallest.
+
+The Liberty view of the block will carry its clock insertion delay, so that the
+chip can balance its clock tree to the port registers.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 42
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Notes
+   * - ``clk_smp``
+     - 8.70 ns
+     - 40 ns
+     - Setup uncertainty 0.25 ns, hold 0.05 ns
+   * - ``clk_host``
+     - 10.0 ns
+     - 40 ns
+     - Setup uncertainty 0.30 ns, hold 0.05 ns
+
+The two clocks are asynchronous in functional mode, and the block crosses
+between them only through its own synchronizers. In scan shift the tester
+drives both clock pins at 25 MHz.
+
+Each reset is active low, asserted asynchronously and released through a
+two-flop synchronizer inside the block. You can assert either reset alone. The
+block then behaves as the interface document, section Resets, describes, and
+no port accepts a transfer while the logic behind it is in reset. With
+``scan_mode`` high the synchronizers are bypassed and both resets act directly
+from the pins.
+
+
+Scan
+----
+
+The block contains full scan with eight chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Shift clock
+     - Contents
+   * - 0 to 6
+     - ``clk_smp``
+     - Sample-domain registers
+   * - 7
+     - ``clk_host``
+     - Host-domain registers
+
+No chain changes clock. In shift mode set ``scan_mode`` and ``scan_en`` high
+and drive both clocks at 25 MHz. ``scan_en`` also enables every clock gate.
+Chain lengths are known only after scan insertion and are given in the scan
+report of the flow. The SRAM macros are not in the chains, and their BIST
+ports are tied off inside the block.
+
+
+Power
+-----
+
+The block has one supply, with ``VDD`` and ``VSS`` as its supply pins. Both are
+vertical TopMetal1 straps over the whole core. Join them from horizontal
+TopMetal2 straps of the chip where those cross them. The SRAM supplies
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``) are connected inside the block.
+
+Strap pitch and feed points
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Not yet decided. The power-grid work fixes the TopMetal1 strap pitch and width
+in the block, the TopMetal2 pitch that the chip must provide over it, and the
+feed points at which the block's IR analysis assumes ideal sources. They will
+be given here.
+
+IR-drop share
+^^^^^^^^^^^^^
+
+Static IR drops of the block and of the chip add at the cells. The block's
+share is at most 3% on each rail (36 mV at 1.20 V), from ideal sources at the
+feed points above to every cell and macro pin. The drop from the pads to those
+feed points, in the chip's TopMetal2 grid and above, is the chip's share and is
+not part of the block's figure. You must keep it within the chip's own budget,
+at the TopMetal2 pitch given above. The block's current at each feed point comes
+from the same analysis and will be given with the feed points.
+
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - View
+     - Contents
+     - Where
+   * - GDS
+     - Layout of the block with the SRAM macros
+     - See the Makefile targets
+   * - LEF
+     - Abstract with pins, Metal1 to Metal5 blockages and the TopMetal1
+       supply straps
+     - See the Makefile targets
+   * - Liberty
+     - Timing model of the block at slow_1p08V_125C and fast_1p32V_m40C
+     - See the Makefile targets
+   * - Netlist
+     - Verilog netlist after scan insertion and routing
+     - See the Makefile targets
+   * - SPEF
+     - Extracted parasitics of the routed block
+     - See the Makefile targets
+   * - SDC
+     - Constraints for the ``func`` and ``shift`` modes
+     - See the Makefile targets
+
+The memory map of the block is in the document "Sebastopol-PSI memory map".
+None of these views has been built yet. Until the block signs off, the README
+states whether a delivered view comes from a signed-off database.
