@@ -173,10 +173,12 @@ word is valid. The first word that the block accepts after a reset has clock
 count 0 (see `Resets`_).
 
 A sample position is ``16 * t + k`` for sample ``k`` of the word with clock
-count ``t``. A timestamp is 52 bits, ``{t[43:0], k[3:0], f[3:0]}``, and its value
-is a time in sixteenths of a sample period from sample 0 of clock count 0. The
-fraction ``f`` comes from linear interpolation between the two samples that
-straddle the level.
+count ``t``. A timestamp is 52 bits, ``{t[43:0], k[3:0], f[3:0]}``. The clock
+count ``t`` and the sample index ``k`` name the first sample past the level,
+and the fraction ``f`` places the crossing between that sample and the one
+before it, by linear interpolation. The crossing therefore lies at sample
+position ``16 * t + k - 1 + f / 16``, and the timestamp read as one number is
+that position in sixteenths of a sample, plus 16.
 
 
 Pulse qualification
@@ -214,10 +216,10 @@ A leading crossing is at the first sample ``P`` with ``s`` active after a sample
 with ``s`` inactive. A trailing crossing is at the first sample ``P`` with
 ``s`` inactive after a sample with ``s`` active. ``P - 1`` is the previous
 processed sample. For sample 0 of a word that is the last sample of the previous
-valid word, and the timestamp counts it as position ``16 * t - 1`` whatever
-the gap.
+valid word, whatever the gap.
 
-The crossing's timestamp is ``16 * (P - 1) + q`` in sixteenths, where
+The crossing's timestamp is ``{t, k, q}``, where ``t`` and ``k`` locate ``P``
+and
 
 * leading: ``q = min(15, floor(16 * (H - y[P-1]) / (y[P] - y[P-1])))``
 * trailing: ``q = min(15, floor(16 * (y[P-1] - L) / (y[P-1] - y[P])))``
