@@ -1,0 +1,130 @@
+// Host command framer
+
+module psi_host_command (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // north port
+  input  logic [31:0] hin_data,
+  input  logic        hin_valid,
+  output logic        hin_ready,
+
+  // link state
+  input  logic        link_open,
+  input  logic        link_open_next,
+  input  logic        teardown,
+
+  // command FIFO write half
+  input  logic        fifo_full,
+  output logic        fifo_write,
+  output logic [33:0] fifo_word,
+  output logic        header_taken
+);
+
+  logic [31:0] port_word;
+  logic        port_valid;
+  logic [31:0] skid_word;
+  logic        skid_valid;
+  logic        head_valid;
+  logic [31:0] head_word;
+  logic        pop;
+  logic        pop_port;
+  logic        pop_skid;
+  logic        move_to_skid;
+  logic        port_valid_next;
+  logic        skid_valid_next;
+  logic        port_busy_next;
+  logic        in_packet;
+  logic        in_packet_next;
+  logic [3:0]  words_left;
+  logic        dropping;
+  logic        forward;
+  logic        head_sop;
+  logic        head_eop;
+
+  // Head of the two-word input queue, skid word first
+  assign head_valid = skid_valid || port_valid;
+  assign head_word = skid_valid ? skid_word : port_word;
+
+  // Forward to the FIFO, or discard the rest of an aborted command
+  assign forward = link_open && !fifo_full && !dropping;
+  assign pop = head_valid && (forward || dropping);
+  assign pop_skid = pop && skid_valid;
+  assign pop_port = pop && !skid_valid;
+
+  // Mark packet boundaries from the header length
+  assign head_sop = !in_packet;
+  assign head_eop = in_packet ? (words_left == 4'd1) : (head_word[27:24] == 4'd0);
+  assign in_packet_next = pop ? !head_eop : in_packet;
+
+  assign fifo_write = head_valid && forward;
+  assign fifo_word = {head_sop, head_eop, head_word};
+  assign header_taken = fifo_write && head_sop;
+
+  // Port register, loaded in every cycle that hin_ready is offered
+  assign port_valid_next = hin_ready ? hin_valid : (port_valid && !pop_port);
+  assign move_to_skid = port_valid && !pop_port && hin_ready;
+  assign skid_valid_next = move_to_skid || (skid_valid && !pop_skid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_word <= '0;
+      port_valid <= 1'b0;
+    end else begin
+      if (hin_ready) begin
+        port_word <= hin_data;
+      end
+      port_valid <= port_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_word <= '0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (move_to_skid) begin
+        skid_word <= port_word;
+      end
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  // Offer the port only with room for a word in the next cycle
+  assign port_busy_next = hin_ready || (port_valid && !pop_port);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hin_ready <= 1'b0;
+    end else begin
+      hin_ready <= link_open_next && !(skid_valid_next && port_busy_next);
+    end
+  end
+
+  // Packet framer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_packet <= 1'b0;
+      words_left <= '0;
+    end else if (pop) begin
+      in_packet <= in_packet_next;
+      if (head_sop) begin
+        words_left <= head_word[27:24];
+      end else begin
+        words_left <= words_left - 1'b1;
+      end
+    end
+  end
+
+  // Drop what remains of a command cut by a sample reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+    end else if (teardown) begin
+      dropping <= in_packet_next;
+    end else if (pop && head_eop) begin
+      dropping <= 1'b0;
+    end
+  end
+
+endmodule

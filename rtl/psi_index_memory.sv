@@ -1,0 +1,140 @@
+// Index memory
+
+module psi_index_memory (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        write_slot,
+  input  logic        epoch,
+  input  logic [1:0]  leaf_write,
+  input  logic [8:0]  leaf_addr,
+  input  logic [63:0] leaf_data,
+  input  logic        upper_write,
+  input  logic [7:0]  upper_addr,
+  input  logic [63:0] upper_data,
+  input  logic [9:0]  open_leaf_index,
+  input  logic [63:0] open_leaf_word,
+  input  logic [6:0]  open_l1_index,
+  input  logic [63:0] open_l1_word,
+  input  logic [3:0]  open_l2_index,
+  input  logic [63:0] open_l2_word,
+  input  logic        pending_valid,
+  input  logic [3:0]  pending_index,
+  input  logic [63:0] pending_word,
+  input  logic        walk_read,
+  input  logic [1:0]  walk_level,
+  input  logic [9:0]  walk_index,
+  input  logic        node_load,
+  input  logic [1:0]  node_level,
+  input  logic [9:0]  node_index,
+  output logic [63:0] node_word,
+  output logic        node_nonempty
+);
+
+  logic        node_clk;
+  logic [1:0]  leaf_read;
+  logic        upper_read;
+  logic [1:0]  leaf_enable;
+  logic [1:0]  leaf_macro_write;
+  logic [1:0]  leaf_macro_read;
+  logic [8:0]  leaf_address;
+  logic        upper_enable;
+  logic        upper_macro_write;
+  logic        upper_macro_read;
+  logic [7:0]  upper_walk_address;
+  logic [7:0]  upper_address;
+  logic [63:0] leaf_rdata_0;
+  logic [63:0] leaf_rdata_1;
+  logic [63:0] upper_rdata;
+  logic        leaf_open;
+  logic        l1_open;
+  logic        l2_open;
+  logic        pending_open;
+  logic        upper_open;
+  logic [63:0] upper_open_word;
+  logic [63:0] node_leaf_0;
+  logic [63:0] node_leaf_1;
+  logic [63:0] node_upper;
+
+  // Decode the walk address, which arrives late by design
+  assign leaf_read[0] = walk_read && walk_level == 2'd0 && !walk_index[9];
+  assign leaf_read[1] = walk_read && walk_level == 2'd0 && walk_index[9];
+  assign upper_read = walk_read && walk_level != 2'd0;
+  assign upper_walk_address = walk_level == 2'd1 ? {1'b0, walk_index[6:0]} : {4'b1000, walk_index[3:0]};
+
+  // Give write slots to the builder and the other cycles to the walk
+  assign leaf_enable = write_slot ? leaf_write : leaf_read;
+  assign leaf_macro_write = write_slot ? leaf_write : 2'b00;
+  assign leaf_macro_read = write_slot ? 2'b00 : leaf_read;
+  assign leaf_address = write_slot ? leaf_addr : walk_index[8:0];
+  assign upper_enable = write_slot ? upper_write : upper_read;
+  assign upper_macro_write = write_slot && upper_write;
+  assign upper_macro_read = !write_slot && upper_read;
+  assign upper_address = write_slot ? upper_addr : upper_walk_address;
+
+  psi_sram_512x64 u_leaf_0 (
+    .clk    (clk),
+    .enable (leaf_enable[0]),
+    .write  (leaf_macro_write[0]),
+    .read   (leaf_macro_read[0]),
+    .addr   (leaf_address),
+    .wdata  (leaf_data),
+    .wmask  ({64{1'b1}}),
+    .rdata  (leaf_rdata_0)
+  );
+
+  psi_sram_512x64 u_leaf_1 (
+    .clk    (clk),
+    .enable (leaf_enable[1]),
+    .write  (leaf_macro_write[1]),
+    .read   (leaf_macro_read[1]),
+    .addr   (leaf_address),
+    .wdata  (leaf_data),
+    .wmask  ({64{1'b1}}),
+    .rdata  (leaf_rdata_1)
+  );
+
+  psi_sram_256x64 u_upper (
+    .clk    (clk),
+    .enable (upper_enable),
+    .write  (upper_macro_write),
+    .read   (upper_macro_read),
+    .addr   (upper_address),
+    .wdata  (upper_data),
+    .wmask  ({64{1'b1}}),
+    .rdata  (upper_rdata)
+  );
+
+  // Match the node just latched against the open and pending nodes
+  assign leaf_open = node_level == 2'd0 && node_index == open_leaf_index;
+  assign l1_open = node_level == 2'd1 && node_index[6:0] == open_l1_index;
+  assign l2_open = node_level == 2'd2 && node_index[3:0] == open_l2_index;
+  assign pending_open = node_level == 2'd2 && pending_valid && node_index[3:0] == pending_index;
+  assign upper_open = l1_open || l2_open || pending_open;
+  assign upper_open_word = l1_open ? open_l1_word : (l2_open ? open_l2_word : pending_word);
+
+  // Node registers load only after a node read, so they hold through stalls
+  psi_clock_gate u_node_gate (
+    .clk         (clk),
+    .enable      (node_load),
+    .test_enable (scan_en),
+    .gated_clk   (node_clk)
+  );
+
+  always_ff @(posedge node_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      node_leaf_0 <= '0;
+      node_leaf_1 <= '0;
+      node_upper <= '0;
+    end else begin
+      node_leaf_0 <= leaf_open ? open_leaf_word : leaf_rdata_0;
+      node_leaf_1 <= leaf_open ? open_leaf_word : leaf_rdata_1;
+      node_upper <= upper_open ? upper_open_word : upper_rdata;
+    end
+  end
+
+  // Select the bank and test for an empty node
+  assign node_word = node_level != 2'd0 ? node_upper : (node_index[9] ? node_leaf_1 : node_leaf_0);
+  assign node_nonempty = node_word[34:20] != 15'd0 && node_word[35] == epoch;
+
+endmodule

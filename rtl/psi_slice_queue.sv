@@ -1,0 +1,144 @@
+// Pending pulse queue
+
+module psi_slice_queue (
+  input  logic             clk,
+  input  logic             slice_clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // Qualified pulses of the word at the queue stage, in sample order
+  input  logic [1:0]       request,
+  input  logic [1:0][127:0] candidate,
+  input  logic             word_lost,
+  output logic             queue_insert,
+
+  // Record builder
+  output logic             occupied,
+  output logic             head_valid,
+  output logic [127:0]     head_entry,
+  input  logic             head_pop,
+
+  // Drop counter, saturating
+  output logic [15:0]      drop_count
+);
+
+  // Flag positions in the entry, as in the record
+  localparam int DROP_BIT = 120;
+  localparam int LOST_BIT = 121;
+
+  logic [1:0]   count;
+  logic [127:0] entry_0;
+  logic [127:0] entry_1;
+  logic         drop_pending;
+  logic         lost_pending;
+  logic         head_new;
+
+  logic         pop;
+  logic [1:0]   remaining;
+  logic [1:0]   space;
+  logic         take_0;
+  logic         take_1;
+  logic         took;
+  logic         drop_0;
+  logic         drop_1;
+  logic [1:0]   dropped;
+  logic [127:0] flagged_0;
+  logic [127:0] flagged_1;
+  logic [127:0] first_new;
+  logic         promote;
+  logic         load_0;
+  logic         load_1;
+  logic [127:0] data_0;
+  logic [127:0] data_1;
+  logic         entry_clk_0;
+  logic         entry_clk_1;
+  logic [16:0]  drop_sum;
+
+  // Count the places left after this cycle's pop
+  assign pop       = head_pop & (count != 2'd0);
+  assign remaining = count - 2'(pop);
+  assign space     = 2'd2 - remaining;
+  assign take_0    = request[0] & (space != 2'd0);
+  assign take_1    = request[1] & (request[0] ? (space == 2'd2) : (space != 2'd0));
+  assign took      = take_0 | take_1;
+  assign drop_0    = request[0] & ~take_0;
+  assign drop_1    = request[1] & ~take_1;
+  assign dropped   = 2'(drop_0) + 2'(drop_1);
+
+  // Flag the first pulse kept with what was dropped or lost before it
+  always_comb begin
+    flagged_0           = candidate[0];
+    flagged_0[DROP_BIT] = candidate[0][DROP_BIT] | drop_pending;
+    flagged_0[LOST_BIT] = candidate[0][LOST_BIT] | lost_pending;
+    flagged_1           = candidate[1];
+    flagged_1[DROP_BIT] = candidate[1][DROP_BIT] | drop_pending;
+    flagged_1[LOST_BIT] = candidate[1][LOST_BIT] | lost_pending;
+  end
+
+  assign first_new = take_0 ? flagged_0 : flagged_1;
+
+  // Load the entries
+  assign promote = pop & (count == 2'd2);
+  assign load_0  = promote | ((remaining == 2'd0) & took);
+  assign load_1  = ((remaining == 2'd0) & take_0 & take_1) | ((remaining == 2'd1) & took);
+  assign data_0  = promote ? entry_1 : first_new;
+  assign data_1  = (remaining == 2'd0) ? candidate[1] : first_new;
+
+  psi_clock_gate u_gate_0 (
+    .clk         (clk),
+    .enable      (load_0),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk_0)
+  );
+
+  psi_clock_gate u_gate_1 (
+    .clk         (clk),
+    .enable      (load_1),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk_1)
+  );
+
+  always_ff @(posedge entry_clk_0 or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_0 <= '0;
+    end else begin
+      entry_0 <= data_0;
+    end
+  end
+
+  always_ff @(posedge entry_clk_1 or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_1 <= '0;
+    end else begin
+      entry_1 <= data_1;
+    end
+  end
+
+  // Update occupancy, pending flags and drop counter
+  assign drop_sum = {1'b0, drop_count} + 17'(dropped);
+
+  always_ff @(posedge slice_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count        <= '0;
+      head_new     <= 1'b0;
+      drop_pending <= 1'b0;
+      lost_pending <= 1'b0;
+      drop_count   <= '0;
+    end else begin
+      count        <= remaining + 2'(take_0) + 2'(take_1);
+      head_new     <= load_0 & ~promote & (first_new[7:4] != 4'hF);
+      drop_pending <= (drop_pending & ~took) | (dropped != 2'd0);
+      lost_pending <= (lost_pending & ~took) | word_lost;
+      drop_count   <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
+    end
+  end
+
+  // Offer a new head one cycle late, unless it ended at sample 0
+  // A pulse that the next word ends at its sample 0 lies in this word's clock
+  // count and may belong to a lower rule, so it must be seen first.
+  assign queue_insert = took;
+  assign occupied     = count != 2'd0;
+  assign head_valid   = occupied & ~head_new;
+  assign head_entry   = entry_0;
+
+endmodule
