@@ -95,6 +95,11 @@ def falling_middle(low, q, plateau, base):
 
 
 # Case: qualifier
+# Leave the builder time to drain between test pulses, because a case that
+# needs more than one record in two cycles would expect drops
+DRAIN_WORDS = 8
+
+
 def case_qualifier():
     config = Config()
     config.rules[0] = RuleConfig(level_lo=80, level_hi=120)
@@ -107,50 +112,53 @@ def case_qualifier():
     # start at sample 0 of word 0 from the initial y = 0
     wave.word(row(70, k0=130, k1=130, k2=135, k3=130, k4=130, k5=130,
                   k6=60, k7=105))
-    wave.quiet(2)
+    wave.quiet(2 + DRAIN_WORDS)
 
     # step through the hysteresis band, q clamp at y = H
     wave.word([70, 100, 119, 120, 90, 85, 80, 121, 79, 70, 70, 70, 70, 70, 70, 70])
-    wave.quiet(1)
+    wave.quiet(1 + DRAIN_WORDS)
 
     # lead at sample 15 and trail at sample 0 of the next word
     wave.word(row(70, k15=200))
     wave.word(row(100, k0=70, k1=100, k2=100))
     wave.word(row(70, k3=30, k4=110))
-    wave.quiet(2)
+    wave.quiet(2 + DRAIN_WORDS)
 
     # put three pulses in one word, the third is lost
     wave.word([70, 130, 70, 130, 70, 130, 70, 70, 70, 70, 70, 70, 70, 70, 70, 70])
-    wave.quiet(1)
+    wave.quiet(1 + DRAIN_WORDS)
 
     # check LOST on the next pulse
     wave.word(row(70, k4=140, k5=150, k6=140, k7=75))
-    wave.quiet(1)
+    wave.quiet(1 + DRAIN_WORDS)
 
     # lose the third lead and end that pulse in the next word
     wave.word([70, 130, 70, 130, 70, 130, 131, 132, 133, 134, 135, 136, 137, 138, 139, 140])
     wave.word(row(140, k4=70, k5=70, k6=70, k7=70, k8=70, k9=70, k10=70, k11=70,
                   k12=70, k13=70, k14=70, k15=70))
-    wave.quiet(1)
+    wave.quiet(1 + DRAIN_WORDS)
 
     # carry a pulse into a word with three trails
     wave.word(row(70, k14=125, k15=125))
     wave.word([70, 130, 70, 130, 70, 130, 70, 70, 70, 70, 70, 70, 70, 70, 70, 70])
-    wave.quiet(1)
+    wave.quiet(1 + DRAIN_WORDS)
     wave.word(row(70, k8=125, k9=75))
-    wave.quiet(2)
+    wave.quiet(2 + DRAIN_WORDS)
 
     # dip for the negative rule, through its hysteresis band
     wave.word(row(70, k3=50, k4=20, k5=45, k6=105))
     wave.word(row(70, k2=55, k3=90, k4=58, k5=101))
-    wave.quiet(2)
+    wave.quiet(2 + DRAIN_WORDS)
 
     # hit the interpolation extremes
     wave.word(row(70, k2=119, k3=255, k4=80, k5=0))
+    wave.quiet(DRAIN_WORDS)
     wave.word(row(70, k2=199, k3=255, k4=255, k5=79, k6=30))
+    wave.quiet(DRAIN_WORDS)
     wave.word(row(70, k2=127, k3=128, k4=128, k5=127))
+    wave.quiet(DRAIN_WORDS)
     wave.word(row(70, k5=255, k6=79, k7=30, k8=110))
-    wave.quiet(2)
+    wave.quiet(2 + DRAIN_WORDS)
 
     # skip invalid words inside a pulse
     rng = random.Random(11)
@@ -159,10 +167,10 @@ def case_qualifier():
     wave.word(row(150, k7=210))
     wave.invalid(2, rng)
     wave.word(row(70, k0=70))
-    wave.quiet(1)
+    wave.quiet(1 + DRAIN_WORDS)
     wave.invalid(2, rng)
     wave.word(row(70, k0=180, k1=180, k2=180, k3=70, k4=30, k5=110))
-    wave.quiet(2)
+    wave.quiet(2 + DRAIN_WORDS)
 
     # hold a pulse over many words
     long_rng = random.Random(12)
@@ -173,8 +181,8 @@ def case_qualifier():
             values[7] = 252
         wave.word(values)
     wave.word(row(70, k0=160, k1=140, k2=90, k3=30, k4=110))
-    wave.quiet(4)
-    return config, wave.words(), dict(lost_max=None)
+    wave.quiet(4 + DRAIN_WORDS)
+    return config, wave.words(), dict(lost_max=None, no_drops=True)
 
 
 # Case: windows
