@@ -58,8 +58,7 @@ module psi
   // Slices and record builder
   logic [RULES-1:0]        rule_enable;
   logic [RULES-1:0]        queue_insert;
-  logic [6:0]              insert_key;
-  logic [6:0]              borrow_key;
+  logic [5:0]              arrival_tag;
   logic [RULES-1:0]        head_valid;
   logic [RULES-1:0][127:0] head_entry;
   logic [RULES-1:0]        head_pop;
@@ -215,8 +214,7 @@ module psi
       .cfg_wdata      (cfg_wdata),
       .cfg_rvalid     (cfg_rvalid[r]),
       .cfg_rdata      (cfg_rdata[r]),
-      .insert_key     (insert_key),
-      .borrow_key     (borrow_key),
+      .arrival_tag    (arrival_tag),
       .queue_insert   (queue_insert[r]),
       .head_valid     (head_valid[r]),
       .head_entry     (head_entry[r]),
@@ -237,8 +235,7 @@ module psi
     .head_entry     (head_entry),
     .head_pop       (head_pop),
     .queue_insert   (queue_insert),
-    .insert_key     (insert_key),
-    .borrow_key     (borrow_key),
+    .arrival_tag    (arrival_tag),
     .spine_segment  (spine_segment),
     .write_slot     (write_slot),
     .acc_hold       (acc_hold),
@@ -349,8 +346,8 @@ module psi
     .scan_en        (scan_en),
     .write_slot     (write_slot),
     .marker_valid   (marker_valid),
-    .marker_segment (marker_segment),
     .marker_count   (marker_count),
+    .latest_segment (segment_latest),
     .hold_valid     (hold_valid),
     .hold_segment   (hold_record[119:112]),
     .hold_seq       (hold_seq),

@@ -93,12 +93,10 @@ module psi_index_builder (
   logic [14:0] leaf_count;
   logic [13:0] leaf_min;
   logic [13:0] leaf_max;
-  logic [6:0]  l1_index;
   logic [19:0] l1_first;
   logic [14:0] l1_count;
   logic [13:0] l1_min;
   logic [13:0] l1_max;
-  logic [3:0]  l2_index;
   logic [19:0] l2_first;
   logic [14:0] l2_count;
   logic [13:0] l2_min;
@@ -155,9 +153,10 @@ module psi_index_builder (
   assign indexable = hold_valid && index_armed && !index_full && !before_arm;
   assign take_record = indexable && !beyond_tree;
   assign first_record = leaf_count == 15'd0;
-  assign close_leaf = !first_record && record_leaf != leaf_index;
-  assign close_l1 = !first_record && record_leaf[9:3] != l1_index;
-  assign close_l2 = !first_record && record_leaf[9:6] != l2_index;
+  // The open level-1 and level-2 nodes are those of the open leaf
+  assign close_l2 = !first_record && record_leaf[9:6] != leaf_index[9:6];
+  assign close_l1 = close_l2 || (!first_record && record_leaf[5:3] != leaf_index[5:3]);
+  assign close_leaf = close_l1 || (!first_record && record_leaf[2:0] != leaf_index[2:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,7 +244,7 @@ module psi_index_builder (
         leaf_write[1] <= next_valid && !next_stall && next_close_leaf && leaf_index[9];
         if (next_valid && !next_stall && next_close_l1) begin
           upper_write <= 1'b1;
-          upper_addr <= {1'b0, l1_index};
+          upper_addr <= {1'b0, leaf_index[9:3]};
           upper_from_l1 <= 1'b1;
         end else begin
           upper_write <= pending_valid;
@@ -315,12 +314,10 @@ module psi_index_builder (
       leaf_count <= '0;
       leaf_min <= '0;
       leaf_max <= '0;
-      l1_index <= '0;
       l1_first <= '0;
       l1_count <= '0;
       l1_min <= '0;
       l1_max <= '0;
-      l2_index <= '0;
       l2_first <= '0;
       l2_count <= '0;
       l2_min <= '0;
@@ -330,12 +327,10 @@ module psi_index_builder (
       leaf_count <= '0;
       leaf_min <= '0;
       leaf_max <= '0;
-      l1_index <= '0;
       l1_first <= '0;
       l1_count <= '0;
       l1_min <= '0;
       l1_max <= '0;
-      l2_index <= '0;
       l2_first <= '0;
       l2_count <= '0;
       l2_min <= '0;
@@ -352,7 +347,6 @@ module psi_index_builder (
         leaf_max <= width_max > leaf_max ? width_max : leaf_max;
       end
       if (stage_first || stage_close_l1) begin
-        l1_index <= stage_leaf[9:3];
         l1_first <= hold_seq;
         l1_count <= 15'd1;
         l1_min <= width_min;
@@ -363,7 +357,6 @@ module psi_index_builder (
         l1_max <= width_max > l1_max ? width_max : l1_max;
       end
       if (stage_first || stage_close_l2) begin
-        l2_index <= stage_leaf[9:6];
         l2_first <= hold_seq;
         l2_count <= 15'd1;
         l2_min <= width_min;
@@ -397,7 +390,7 @@ module psi_index_builder (
       pending_min <= '0;
       pending_max <= '0;
     end else begin
-      pending_index <= l2_index;
+      pending_index <= leaf_index[9:6];
       pending_first <= l2_first;
       pending_count <= l2_count;
       pending_min <= l2_min;
@@ -408,9 +401,9 @@ module psi_index_builder (
   // Node words as the walk and the writes see them
   assign open_leaf_index = leaf_index;
   assign open_leaf_word = {leaf_max, leaf_min, epoch, leaf_count, leaf_first};
-  assign open_l1_index = l1_index;
+  assign open_l1_index = leaf_index[9:3];
   assign open_l1_word = {l1_max, l1_min, epoch, l1_count, l1_first};
-  assign open_l2_index = l2_index;
+  assign open_l2_index = leaf_index[9:6];
   assign open_l2_word = {l2_max, l2_min, epoch, l2_count, l2_first};
   assign pending_word = {pending_max, pending_min, epoch, pending_count, pending_first};
 

@@ -50,11 +50,8 @@ module psi_index_memory (
   logic        l1_open;
   logic        l2_open;
   logic        pending_open;
-  logic        upper_open;
-  logic [63:0] upper_open_word;
-  logic [63:0] node_leaf_0;
-  logic [63:0] node_leaf_1;
-  logic [63:0] node_upper;
+  logic [63:0] open_word;
+  logic [63:0] macro_word;
 
   // Decode the walk address, which arrives late by design
   assign leaf_read[0] = walk_read && walk_level == 2'd0 && !walk_index[9];
@@ -110,10 +107,31 @@ module psi_index_memory (
   assign l1_open = node_level == 2'd1 && node_index[6:0] == open_l1_index;
   assign l2_open = node_level == 2'd2 && node_index[3:0] == open_l2_index;
   assign pending_open = node_level == 2'd2 && pending_valid && node_index[3:0] == pending_index;
-  assign upper_open = l1_open || l2_open || pending_open;
-  assign upper_open_word = l1_open ? open_l1_word : (l2_open ? open_l2_word : pending_word);
 
-  // Node registers load only after a node read, so they hold through stalls
+  always_comb begin
+    if (leaf_open) begin
+      open_word = open_leaf_word;
+    end else if (l1_open) begin
+      open_word = open_l1_word;
+    end else if (l2_open) begin
+      open_word = open_l2_word;
+    end else begin
+      open_word = pending_word;
+    end
+  end
+
+  // Select the macro by level and bank, all selects come from registers
+  always_comb begin
+    if (node_level != 2'd0) begin
+      macro_word = upper_rdata;
+    end else if (node_index[9]) begin
+      macro_word = leaf_rdata_1;
+    end else begin
+      macro_word = leaf_rdata_0;
+    end
+  end
+
+  // Node register loads only after a node read, so it holds through stalls
   psi_clock_gate u_node_gate (
     .clk         (clk),
     .enable      (node_load),
@@ -123,18 +141,14 @@ module psi_index_memory (
 
   always_ff @(posedge node_clk or negedge rst_n) begin
     if (!rst_n) begin
-      node_leaf_0 <= '0;
-      node_leaf_1 <= '0;
-      node_upper <= '0;
+      node_word <= '0;
+    end else if (leaf_open || l1_open || l2_open || pending_open) begin
+      node_word <= open_word;
     end else begin
-      node_leaf_0 <= leaf_open ? open_leaf_word : leaf_rdata_0;
-      node_leaf_1 <= leaf_open ? open_leaf_word : leaf_rdata_1;
-      node_upper <= upper_open ? upper_open_word : upper_rdata;
+      node_word <= macro_word;
     end
   end
 
-  // Select the bank and test for an empty node
-  assign node_word = node_level != 2'd0 ? node_upper : (node_index[9] ? node_leaf_1 : node_leaf_0);
   assign node_nonempty = node_word[34:20] != 15'd0 && node_word[35] == epoch;
 
 endmodule

@@ -3,7 +3,7 @@
 package psi_pkg;
 
   // Rule slices, set by trial synthesis
-  localparam int RULES = 8;
+  localparam int RULES = 4;
 
   // Cycles from the sample-word edge to the rule_hit edge
   localparam int HIT_LATENCY = 10;

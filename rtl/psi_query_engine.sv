@@ -141,6 +141,7 @@ module psi_query_engine (
   logic [19:0]  leaf_first;
   logic [14:0]  leaf_count;
   logic [2:0]   cycle_stamp;
+  logic [2:0]   address_stamp;
 
   // Tags of the reads between the latch and the record register
   logic         tag1_valid;
@@ -185,6 +186,14 @@ module psi_query_engine (
   logic         start_allowed;
   logic         send;
   logic [31:0]  send_word;
+  logic [31:0]  header_word;
+  logic [31:0]  trailer_word;
+  logic         from_record;
+  logic         from_aux;
+  logic         shift_record;
+  logic         shift_aux;
+  logic         data_clk;
+  logic         data_clock_enable;
   logic         send_last;
   logic         send_final;
   logic         record_done;
@@ -195,6 +204,7 @@ module psi_query_engine (
   // Trailer counters
   logic [10:0]  node_reads;
   logic [24:0]  record_reads;
+  logic [1:0]   step_cycles;
   logic [26:0]  walk_cycles;
   logic [15:0]  off_total;
   logic [2:0]   latency_max;
@@ -285,7 +295,7 @@ module psi_query_engine (
   // Address the first record of a leaf from the node register, so that it is read in the step after the leaf
   assign read_seq = first_select ? node_word[19:0] : read_seq_reg;
   assign rd_seq = read_seq[9:0];
-  assign seq_age = seq_next - read_seq - 20'd1;
+  assign seq_age = seq_next + ~read_seq;
   assign latch_on_chip = seq_age[19:10] == 10'd0;
   assign read_last = mode_record ? records_left == 15'd1 : node_word[34:20] == 15'd1;
 
@@ -301,11 +311,14 @@ module psi_query_engine (
   assign out_free = !rsp_valid || rsp_ready;
   assign start_allowed = word_count != 3'd0 || !aborting;
 
+  // Rows leave from the top of the record and aux registers, which shift by a word after each data word
   always_comb begin
     send = 1'b0;
-    send_word = '0;
+    header_word = '0;
     send_last = 1'b0;
     send_final = 1'b0;
+    from_record = 1'b0;
+    from_aux = 1'b0;
     record_done = 1'b0;
     aux_done = 1'b0;
     header_done = 1'b0;
@@ -314,47 +327,55 @@ module psi_query_engine (
       send = 1'b1;
       send_last = word_count == 3'd4;
       record_done = send_last && out_free;
-      case (word_count)
-        3'd0: send_word = {TYPE_RECORD, 4'd4, 4'd0, record_seq};
-        3'd1: send_word = record[127:96];
-        3'd2: send_word = record[95:64];
-        3'd3: send_word = record[63:32];
-        default: send_word = record[31:0];
-      endcase
+      from_record = 1'b1;
+      header_word = {TYPE_RECORD, 4'd4, 4'd0, record_seq};
     end else if (aux_pending && start_allowed) begin
       send = 1'b1;
       send_last = word_count == 3'd2;
       aux_done = send_last && out_free;
-      case (word_count)
-        3'd0: send_word = {aux_offchip ? TYPE_OFFCHIP : TYPE_NODE, 4'd2, 6'd0, aux_arg[11:10], 6'd0, aux_arg[9:0]};
-        3'd1: send_word = aux_word[63:32];
-        default: send_word = aux_word[31:0];
-      endcase
+      from_aux = 1'b1;
+      header_word = {aux_offchip ? TYPE_OFFCHIP : TYPE_NODE, 4'd2, 6'd0, aux_arg[11:10], 6'd0, aux_arg[9:0]};
     end else if (header_pending) begin
       send = 1'b1;
       send_last = word_count == 3'd4;
       send_final = send_last;
       header_done = send_last && out_free;
-      case (word_count)
-        3'd0: send_word = {TYPE_HEADER, 4'd3, 16'd0, header_segment};
-        3'd2: send_word = record[95:64];
-        3'd3: send_word = record[63:32];
-        default: send_word = record[31:0];
-      endcase
+      from_record = 1'b1;
+      header_word = {TYPE_HEADER, 4'd3, 16'd0, header_segment};
     end else if (trailer_pending) begin
       send = 1'b1;
       send_last = word_count == 3'd4;
       send_final = send_last;
       trailer_done = send_last && out_free;
-      case (word_count)
-        3'd0: send_word = {TYPE_TRAILER, 4'd4, 22'd0, status};
-        3'd1: send_word = {21'd0, node_reads};
-        3'd2: send_word = {7'd0, record_reads};
-        3'd3: send_word = {5'd0, walk_cycles};
-        default: send_word = {off_total, 8'd0, 5'd0, latency_max};
-      endcase
+      header_word = {TYPE_TRAILER, 4'd4, 22'd0, status};
     end
   end
+
+  // Trailer payload
+  always_comb begin
+    case (word_count)
+      3'd1: trailer_word = {21'd0, node_reads};
+      3'd2: trailer_word = {7'd0, record_reads};
+      3'd3: trailer_word = {5'd0, walk_cycles};
+      default: trailer_word = {off_total, 8'd0, 5'd0, latency_max};
+    endcase
+  end
+
+  // Pick the word for the output register
+  always_comb begin
+    if (word_count == 3'd0) begin
+      send_word = header_word;
+    end else if (from_record) begin
+      send_word = record[127:96];
+    end else if (from_aux) begin
+      send_word = aux_word[63:32];
+    end else begin
+      send_word = trailer_word;
+    end
+  end
+
+  assign shift_record = out_free && from_record && word_count != 3'd0;
+  assign shift_aux = out_free && from_aux && word_count != 3'd0;
 
   // Row flags after this edge
   always_comb begin
@@ -590,7 +611,23 @@ module psi_query_engine (
     end else begin
       node_reads <= node_reads + {10'd0, node_read};
       record_reads <= record_reads + {24'd0, record_read};
-      walk_cycles <= walk_cycles + {25'd0, node_read || record_read, 1'b0};
+      if (node_read || record_read) begin
+        walk_cycles <= walk_cycles + {25'd0, step_cycles} + 27'd1;
+      end
+    end
+  end
+
+  // Count the running cycles of the walk step up to its latch cycle
+  // A stalled step has run low in both of its cycles, so waiting for room in
+  // the response path is left out. The step that ends the walk reads nothing
+  // and adds nothing.
+  always_ff @(posedge query_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_cycles <= '0;
+    end else if (state != WALK || latch_edge) begin
+      step_cycles <= '0;
+    end else if (active && step_cycles != 2'd3) begin
+      step_cycles <= step_cycles + 2'd1;
     end
   end
 
@@ -646,15 +683,18 @@ module psi_query_engine (
       first_select <= 1'b0;
       read_seq_reg <= '0;
       cycle_stamp <= '0;
+      address_stamp <= '0;
     end else if (query_flush || state != WALK) begin
       rd_issue <= 1'b0;
       rd_advance <= 1'b0;
       first_select <= 1'b0;
     end else begin
+      // Advance the stamp in running cycles only, so a stalled step adds no latency
       if (active) begin
         cycle_stamp <= cycle_stamp + 3'd1;
       end
       if (write_slot && active) begin
+        address_stamp <= cycle_stamp;
         rd_issue <= !walk_done && (mode_record || (fresh && x_level == 2'd0 && zoom == 2'd0));
         rd_advance <= 1'b1;
         first_select <= !walk_done && !mode_record && fresh && x_level == 2'd0 && zoom == 2'd0;
@@ -702,15 +742,15 @@ module psi_query_engine (
     end else begin
       tag1_on_chip <= latch_on_chip;
       tag1_last <= read_last;
-      tag1_stamp <= cycle_stamp;
+      tag1_stamp <= address_stamp;
       tag2_on_chip <= tag1_on_chip;
       tag2_last <= tag1_last;
       tag2_stamp <= tag1_stamp;
     end
   end
 
-  // Record register, shared with the segment header
-  assign record_clock_enable = (active && write_slot && tag2_valid) || (state == HEADER_LOAD && write_slot) || state == ALIGN;
+  // Checks, sequence number and read latency of the record in the record register
+  assign record_clock_enable = (active && write_slot && tag2_valid) || state == ALIGN;
 
   psi_clock_gate u_record_gate (
     .clk         (clk),
@@ -721,7 +761,6 @@ module psi_query_engine (
 
   always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
-      record <= '0;
       record_seq <= '0;
       record_leaf_start <= 1'b1;
       record_on_chip <= 1'b0;
@@ -731,17 +770,36 @@ module psi_query_engine (
       record_latency <= '0;
     end else if (state == ALIGN) begin
       record_leaf_start <= 1'b1;
-    end else if (state == HEADER_LOAD) begin
-      record <= {32'd0, header_data};
     end else begin
-      record <= rd_data;
       record_seq <= record_leaf_start ? leaf_first : record_seq + 20'd1;
       record_leaf_start <= tag2_last;
       record_on_chip <= tag2_on_chip;
       record_in_span <= in_span;
       record_in_window <= in_window;
       record_last <= tag2_last;
-      record_latency <= cycle_stamp + 3'd1 - tag2_stamp;
+      record_latency <= cycle_stamp - tag2_stamp;
+    end
+  end
+
+  // Record data, also the header and the shift register of the row being sent
+  assign data_clock_enable = (active && write_slot && tag2_valid) || (state == HEADER_LOAD && write_slot) || shift_record;
+
+  psi_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record <= '0;
+    end else if (shift_record) begin
+      record <= {record[95:0], 32'd0};
+    end else if (state == HEADER_LOAD) begin
+      record <= {header_data, 32'd0};
+    end else begin
+      record <= rd_data;
     end
   end
 
@@ -815,7 +873,7 @@ module psi_query_engine (
   // Row of a node or of a leaf's off-chip records
   assign load_offchip = active && !write_slot && record_valid && record_last && leaf_off_sum != 16'd0;
   assign load_node_row = latch_edge && node_row;
-  assign aux_clock_enable = load_offchip || load_node_row;
+  assign aux_clock_enable = load_offchip || load_node_row || shift_aux;
 
   psi_clock_gate u_aux_gate (
     .clk         (clk),
@@ -829,6 +887,8 @@ module psi_query_engine (
       aux_offchip <= 1'b0;
       aux_arg <= '0;
       aux_word <= '0;
+    end else if (shift_aux) begin
+      aux_word <= {aux_word[31:0], 32'd0};
     end else if (load_offchip) begin
       aux_offchip <= 1'b1;
       aux_arg <= {2'd0, leaf_index};

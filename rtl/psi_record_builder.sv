@@ -12,8 +12,7 @@ module psi_record_builder #(
   input  logic [RULES-1:0][127:0] head_entry,
   output logic [RULES-1:0]        head_pop,
   input  logic [RULES-1:0]        queue_insert,
-  output logic [6:0]              insert_key,
-  output logic [6:0]              borrow_key,
+  output logic [5:0]              arrival_tag,
   input  logic [7:0]              spine_segment,
 
   // Memory side
@@ -36,19 +35,14 @@ module psi_record_builder #(
   localparam int INDEX_WIDTH = (RULES > 1) ? $clog2(RULES) : 1;
 
   logic [5:0]             tag_base;
-  logic [5:0]             insert_tag;
   logic                   inserted;
-  logic [RULES-1:0][6:0]  head_key;
+  logic [RULES-1:0][5:0]  head_tag;
   logic [RULES-1:0]       winner;
   logic [INDEX_WIDTH-1:0] winner_index;
   logic [127:0]           chosen;
-  logic                   borrow;
-  logic [43:0]            end_count;
-  logic [7:0]             segment_delay;
   logic [127:0]           record;
 
   logic                   pick_valid;
-  logic [INDEX_WIDTH-1:0] pick_rule;
   logic [127:0]           pick_record;
   logic                   load_pick;
   logic                   pick_clk;
@@ -73,22 +67,19 @@ module psi_record_builder #(
   logic [1:0]             out_clk;
   logic                   transfer;
 
-  // Hand out order keys
-  // Every cycle in which some slice inserts takes the next tag, and a pulse
-  // gets twice the tag as its key. A pulse whose trailing crossing is sample 0
-  // of its word ends in the clock count before, so it gets a key one lower, or
-  // two lower to tie with the previous cycle's pulses. The queued keys then
-  // span at most 4 * RULES, and a 7-bit difference orders any two of them.
-  assign insert_tag = tag_base + 6'(inserted);
-  assign insert_key = {insert_tag, 1'b0};
-  assign borrow_key = insert_key - (inserted ? 7'd2 : 7'd1);
+  // Tag the arrivals
+  // Every cycle in which some slice inserts takes the next tag. A rule queues
+  // at most two pulses and the oldest is always taken first, so the queued
+  // tags span fewer than 2 * RULES values and a 6-bit difference orders any
+  // two of them for up to 12 rules.
+  assign arrival_tag = tag_base + 6'(inserted);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_base <= '0;
       inserted <= 1'b0;
     end else begin
-      tag_base <= insert_tag;
+      tag_base <= arrival_tag;
       inserted <= |queue_insert;
     end
   end
@@ -96,17 +87,17 @@ module psi_record_builder #(
   // Find the oldest head, ties to the lower rule
   always_comb begin
     for (int rule = 0; rule < RULES; rule++) begin
-      head_key[rule] = {head_entry[rule][127:125], head_entry[rule][111:108]};
+      head_tag[rule] = {head_entry[rule][126:125], head_entry[rule][111:108]};
     end
     winner = head_valid;
     for (int lower = 0; lower < RULES; lower++) begin
       for (int upper = lower + 1; upper < RULES; upper++) begin
-        logic [6:0] difference;
-        difference = head_key[upper] - head_key[lower];
-        if (head_valid[upper] & difference[6]) begin
+        logic [5:0] difference;
+        difference = head_tag[upper] - head_tag[lower];
+        if (head_valid[upper] & difference[5]) begin
           winner[lower] = 1'b0;
         end
-        if (head_valid[lower] & ~difference[6]) begin
+        if (head_valid[lower] & ~difference[5]) begin
           winner[upper] = 1'b0;
         end
       end
@@ -122,15 +113,16 @@ module psi_record_builder #(
     end
   end
 
-  // Build the record of the oldest head, still with the count of the word
+  // Restore the rule field of the oldest head
   assign chosen = head_entry[winner_index];
-  assign record = {3'b000, chosen[124:120], chosen[119:112], 4'(winner_index), chosen[107:0]};
+  assign record = {3'b000, chosen[124:112], 4'(winner_index), chosen[107:0]};
 
-  // Hold the picked pulse
-  // The picked pulse stays at its queue head until it is accepted, so it
-  // still holds one of its rule's two places.
-  assign load_pick = ~pick_valid & (|head_valid);
+  // Take the oldest head into the pick register
+  // Taking a pulse frees its place in the rule's queue at once, and the
+  // register reloads in the cycle that accepts its record.
   assign acc_valid = pick_valid & write_slot & ~acc_hold & fifo_room;
+  assign load_pick = (~pick_valid | acc_valid) & (|head_valid);
+  assign head_pop  = winner & {RULES{load_pick}};
 
   psi_clock_gate u_pick_gate (
     .clk         (clk),
@@ -142,10 +134,8 @@ module psi_record_builder #(
   always_ff @(posedge pick_clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_record <= '0;
-      pick_rule   <= '0;
     end else begin
       pick_record <= record;
-      pick_rule   <= winner_index;
     end
   end
 
@@ -154,44 +144,34 @@ module psi_record_builder #(
       pick_valid      <= 1'b0;
       sequence_number <= '0;
     end else begin
-      if (acc_valid) begin
-        pick_valid      <= 1'b0;
-        sequence_number <= sequence_number + 20'd1;
-      end else if (load_pick) begin
+      if (load_pick) begin
         pick_valid <= 1'b1;
+      end else if (acc_valid) begin
+        pick_valid <= 1'b0;
+      end
+      if (acc_valid) begin
+        sequence_number <= sequence_number + 20'd1;
       end
     end
   end
 
-  always_comb begin
-    head_pop = '0;
-    head_pop[pick_rule] = acc_valid;
-  end
-
-  // Correct the end time of a crossing at sample 0
-  // Sample 0 is the only position whose crossing time has 15 as sample index,
-  // and its time lies in the previous clock count. The subtraction sits after
-  // the pick register to keep it off the arbitration path.
-  assign borrow     = pick_record[7:4] == 4'hF;
-  assign end_count  = pick_record[51:8] - 44'(borrow);
-  assign acc_record = {pick_record[127:52], end_count, pick_record[7:0]};
+  assign acc_record = pick_record;
   assign acc_seq    = sequence_number;
   assign seq_next   = sequence_number;
 
   // Report the oldest pending pulse
-  // A queued pulse can take two cycles to show at its head and shows here one
-  // cycle later, so seg_tag_now trails the queue stage by two cycles.
+  // Both outputs describe the cycle before, so seg_tag_now is the tag that
+  // the queue stage gave one cycle earlier. Every pulse tagged before that is
+  // then in a queue or in the pick register, where the oldest one is seen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest_valid   <= 1'b0;
       oldest_segment <= '0;
-      segment_delay  <= '0;
       seg_tag_now    <= '0;
     end else begin
-      oldest_valid   <= |head_valid;
-      oldest_segment <= chosen[119:112];
-      segment_delay  <= spine_segment;
-      seg_tag_now    <= segment_delay;
+      oldest_valid   <= pick_valid | (|head_valid);
+      oldest_segment <= pick_valid ? pick_record[119:112] : chosen[119:112];
+      seg_tag_now    <= spine_segment;
     end
   end
 

@@ -26,8 +26,7 @@ module psi_rule_slice #(
   output logic [31:0]  cfg_rdata,
 
   // Record builder
-  input  logic [6:0]   insert_key,
-  input  logic [6:0]   borrow_key,
+  input  logic [5:0]   arrival_tag,
   output logic         queue_insert,
   output logic         head_valid,
   output logic [127:0] head_entry,
@@ -89,8 +88,8 @@ module psi_rule_slice #(
   logic [1:0][3:0] trail_position_3;
   logic [1:0][3:0] trail_position_4;
 
-  logic [1:0][8:0] lead_offset_7;
-  logic [1:0][8:0] trail_offset_7;
+  logic [1:0][7:0] lead_offset_7;
+  logic [1:0][7:0] trail_offset_7;
   logic [7:0]      peak_before_first_7;
   logic [7:0]      peak_before_second_7;
   logic [7:0]      peak_last_7;
@@ -98,7 +97,7 @@ module psi_rule_slice #(
   logic             word_valid_8;
   logic             word_lost_8;
   logic [1:0]       pulse_valid_8;
-  logic [1:0][8:0]  pulse_end_8;
+  logic [1:0][7:0]  pulse_end_8;
   logic [1:0][23:0] pulse_width_8;
   logic [1:0]       pulse_width_sat_8;
   logic [1:0][23:0] pulse_interval_8;
@@ -107,7 +106,6 @@ module psi_rule_slice #(
   logic [1:0][7:0]  pulse_peak_8;
 
   logic             queue_occupied;
-  logic [1:0][6:0]  order_key;
   logic [1:0]       qualified;
   logic [1:0][127:0] candidate;
   logic [HIT_DELAY:0] hit_stage;
@@ -299,12 +297,9 @@ module psi_rule_slice #(
   );
 
   // Test windows and build queue entries
-  // The entry keeps the record layout, with the order key in the rule field
-  // and in bits 127:125. Its end time still holds the word's count, which the
-  // builder lowers by one for a crossing at sample 0.
+  // The entry keeps the record layout and carries the arrival tag in the
+  // rule field and flag bits 126:125. The builder puts the rule number back.
   for (genvar index = 0; index < 2; index++) begin : gen_test
-    assign order_key[index] = pulse_end_8[index][8] ? borrow_key : insert_key;
-
     assign qualified[index] = pulse_valid_8[index]
                             & (pulse_width_8[index] >= width_min)
                             & (pulse_width_8[index] <= width_max)
@@ -314,18 +309,19 @@ module psi_rule_slice #(
                             & (pulse_interval_8[index] <= interval_max);
 
     assign candidate[index] = {
-      order_key[index][6:4],
+      1'b0,
+      arrival_tag[5:4],
       pulse_interval_sat_8[index],
       pulse_no_prev_8[index],
       pulse_width_sat_8[index],
       2'b00,
       spine_segment,
-      order_key[index][3:0],
+      arrival_tag[3:0],
       pulse_interval_8[index],
       pulse_peak_8[index],
       pulse_width_8[index],
       spine_count,
-      pulse_end_8[index][7:0]
+      pulse_end_8[index]
     };
   end
 

@@ -17,8 +17,8 @@ module psi_slice_interpolator #(
   input  logic [7:0]   level_high,
   input  logic [7:0]   level_low,
 
-  // Stage 7: crossing time within the word, 16 * (k - 1) + q
-  output logic [8:0]   offset
+  // Stage 7: crossing time within the word, 16 * k + q
+  output logic [7:0]   offset
 );
 
   // One restoring step, returns the quotient bit and the new remainder
@@ -114,7 +114,7 @@ module psi_slice_interpolator #(
     if (!rst_n) begin
       offset <= '0;
     end else begin
-      offset <= {5'(position_6) - 5'd1, quotient_6, step_3[8], quotient_last};
+      offset <= {position_6, quotient_6, step_3[8], quotient_last};
     end
   end
 

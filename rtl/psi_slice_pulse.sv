@@ -13,8 +13,8 @@ module psi_slice_pulse (
   input  logic            lost,
   input  logic [1:0]      lead_exists,
   input  logic [1:0]      trail_exists,
-  input  logic [1:0][8:0] lead_offset,
-  input  logic [1:0][8:0] trail_offset,
+  input  logic [1:0][7:0] lead_offset,
+  input  logic [1:0][7:0] trail_offset,
   input  logic [7:0]      peak_before_first,
   input  logic [7:0]      peak_before_second,
   input  logic [7:0]      peak_last,
@@ -23,7 +23,7 @@ module psi_slice_pulse (
   output logic            word_valid,
   output logic            word_lost,
   output logic [1:0]      pulse_valid,
-  output logic [1:0][8:0] pulse_end,
+  output logic [1:0][7:0] pulse_end,
   output logic [1:0][23:0] pulse_width,
   output logic [1:0]      pulse_width_sat,
   output logic [1:0][23:0] pulse_interval,
@@ -46,14 +46,14 @@ module psi_slice_pulse (
 
   // Distance in sixteenths between two crossings that lie age words apart
   // Returns the saturation flag above the 24-bit value. The age is lowered by
-  // one when the crossing offsets differ by a negative amount, and the
-  // decrement runs beside the offset subtraction.
-  function automatic logic [24:0] span(input logic [16:0] age, input logic [8:0] to, input logic [8:0] from);
+  // one when the later crossing lies earlier in its word, and the decrement
+  // runs beside the offset subtraction.
+  function automatic logic [24:0] span(input logic [16:0] age, input logic [7:0] to, input logic [7:0] from);
     logic [8:0]  delta;
     logic [16:0] lower;
     logic [16:0] words;
     logic        saturated;
-    delta     = to - from;
+    delta     = {1'b0, to} - {1'b0, from};
     lower     = age ^ {prefix_and(~age) << 1 | 17'd1};
     words     = delta[8] ? lower : age;
     saturated = (&age) | words[16];
@@ -77,27 +77,27 @@ module psi_slice_pulse (
 
   // Open pulse and previous pulse
   logic        open_lost;
-  logic [8:0]  open_lead;
+  logic [7:0]  open_lead;
   logic [16:0] open_age;
   logic [7:0]  open_peak;
   logic [23:0] open_interval;
   logic        open_interval_sat;
   logic        open_no_prev;
   logic        previous_valid;
-  logic [8:0]  previous_lead;
+  logic [7:0]  previous_lead;
   logic [16:0] previous_age;
 
   logic        carried_done;
   logic        reference_valid;
   logic [16:0] reference_age;
-  logic [8:0]  reference_lead;
+  logic [7:0]  reference_lead;
   logic [24:0] first_interval;
-  logic [8:0]  lead_gap;
+  logic [7:0]  lead_gap;
   logic [23:0] second_interval;
   logic [16:0] first_width_age;
-  logic [8:0]  first_width_lead;
+  logic [7:0]  first_width_lead;
   logic [24:0] first_width;
-  logic [8:0]  second_width_lead;
+  logic [7:0]  second_width_lead;
   logic [24:0] second_width;
   logic        first_pulse;
   logic        second_pulse;
@@ -111,7 +111,7 @@ module psi_slice_pulse (
   assign reference_lead  = carried_done ? open_lead : previous_lead;
   assign first_interval  = span(reference_age, lead_offset[0], reference_lead);
   assign lead_gap        = lead_offset[1] - lead_offset[0];
-  assign second_interval = {15'd0, lead_gap};
+  assign second_interval = {16'd0, lead_gap};
 
   // Measure the widths
   assign first_width_age   = entry_state ? open_age : 17'd0;

@@ -31,7 +31,6 @@ module psi_slice_queue (
   logic [127:0] entry_1;
   logic         drop_pending;
   logic         lost_pending;
-  logic         head_new;
 
   logic         pop;
   logic [1:0]   remaining;
@@ -120,25 +119,21 @@ module psi_slice_queue (
   always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       count        <= '0;
-      head_new     <= 1'b0;
       drop_pending <= 1'b0;
       lost_pending <= 1'b0;
       drop_count   <= '0;
     end else begin
       count        <= remaining + 2'(take_0) + 2'(take_1);
-      head_new     <= load_0 & ~promote & (first_new[7:4] != 4'hF);
       drop_pending <= (drop_pending & ~took) | (dropped != 2'd0);
       lost_pending <= (lost_pending & ~took) | word_lost;
       drop_count   <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
     end
   end
 
-  // Offer a new head one cycle late, unless it ended at sample 0
-  // A pulse that the next word ends at its sample 0 lies in this word's clock
-  // count and may belong to a lower rule, so it must be seen first.
+  // Offer the head
   assign queue_insert = took;
   assign occupied     = count != 2'd0;
-  assign head_valid   = occupied & ~head_new;
+  assign head_valid   = occupied;
   assign head_entry   = entry_0;
 
 endmodule

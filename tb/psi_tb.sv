@@ -1663,10 +1663,13 @@ module psi_tb;
       model_active = 1'b1;
       reg_write(ADDR_INDEX_SHIFT, 4);
       arm(a);
-      wave_sparse(4000, 15);
+      wave_sparse(8000, 15);
       wave_flush();
+      // Pace the rounds by the words still to send, so that every RULES value
+      // gets its queries while records stream
       for (int round = 0; round < 4; round++) begin
-        wait_records(2 + round * 150);
+        while (smp_queue.size() > 8000 - (round + 1) * 1500) smp_cycles(10);
+        wait_records(2);
         for (int zoom = 3; zoom >= 0; zoom--) begin
           longint ws;
           ws = (smp_count > 400) ? (smp_count - 400) << 8 : 0;
