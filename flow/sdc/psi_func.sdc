@@ -1,0 +1,103 @@
+# psi functional mode
+
+# Define clocks
+create_clock -name clk_smp -period 8.70 [get_ports clk_smp]
+create_clock -name clk_host -period 10.0 [get_ports clk_host]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_smp]
+set_clock_uncertainty -setup 0.30 [get_clocks clk_host]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_smp clk_host}]
+
+# Propagate clocks once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold scan off. The flow sets FLOW_SCAN_FREE=1 to leave both pins free, so that repair also
+# sees the shift paths and the reset bypass. Sign-off always holds them.
+set scan_held [expr {[info exists ::env(SIGNOFF_MODE)] || ![info exists ::env(FLOW_SCAN_FREE)] || !$::env(FLOW_SCAN_FREE)}]
+if {$scan_held} {
+  # Scan shift enable is low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+  # Scan mode is low in functional operation, so the reset synchronizers are in the path
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# Drive inputs and load outputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Find the mean clock arrival
+source /opt/signoff/sdc.tcl
+set smp_edge [at_mean_arrival clk_smp]
+set host_edge [at_mean_arrival clk_host]
+
+# West sample port
+set smp_inputs [get_ports {smp_data[*] smp_valid smp_seg}]
+set_input_delay {*}$smp_edge -max 3.90 $smp_inputs
+set_input_delay {*}$smp_edge -min 0.0 $smp_inputs
+
+# East record stream
+set_input_delay {*}$smp_edge -max 5.65 [get_ports rec_ready]
+set_input_delay {*}$smp_edge -min 0.0 [get_ports rec_ready]
+set rec_outputs [get_ports {rec_data[*] rec_valid}]
+set_output_delay {*}$smp_edge -max 5.65 $rec_outputs
+set_output_delay {*}$smp_edge -min 0.0 $rec_outputs
+
+# North host link
+set host_inputs [get_ports {hin_data[*] hin_valid hout_ready}]
+set_input_delay {*}$host_edge -max 4.35 $host_inputs
+set_input_delay {*}$host_edge -min 0.0 $host_inputs
+set host_outputs [get_ports {hin_ready hout_data[*] hout_valid}]
+set_output_delay {*}$host_edge -max 4.35 $host_outputs
+set_output_delay {*}$host_edge -min 0.0 $host_outputs
+
+# South rule-hit strobes
+set_output_delay {*}$smp_edge -max 3.50 [get_ports {rule_hit[*]}]
+set_output_delay {*}$smp_edge -min 0.0 [get_ports {rule_hit[*]}]
+
+# Scan chains 0 to 6 on the sample clock, chain 7 on the host clock
+set smp_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set smp_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$smp_edge -max 4.35 $smp_scan_in
+set_input_delay {*}$smp_edge -min 0.0 $smp_scan_in
+set_output_delay {*}$smp_edge -max 4.35 $smp_scan_out
+set_output_delay {*}$smp_edge -min 0.0 $smp_scan_out
+set_input_delay {*}$host_edge -max 5.00 [get_ports {scan_in[7]}]
+set_input_delay {*}$host_edge -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$host_edge -max 5.00 [get_ports {scan_out[7]}]
+set_output_delay {*}$host_edge -min 0.0 [get_ports {scan_out[7]}]
+
+# Scan controls reach registers of both clocks
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$smp_edge -max 4.35 $scan_controls
+set_input_delay {*}$smp_edge -min 0.0 $scan_controls
+set_input_delay {*}$host_edge -max 5.00 -add_delay $scan_controls
+set_input_delay {*}$host_edge -min 0.0 -add_delay $scan_controls
+
+# Reset assertion is asynchronous and its release passes the domain's two-flop synchronizer. The
+# chip keeps half the period for release, as on every other port, so each pin is bounded to the other
+# half with no hold check.
+set_max_delay -ignore_clock_latency 4.35 -from [get_ports rst_smp_n]
+# No hold check on the asynchronous sample-domain reset, as above
+set_false_path -hold -from [get_ports rst_smp_n]
+# Bound the host-domain reset alike, to half the host period
+set_max_delay -ignore_clock_latency 5.00 -from [get_ports rst_host_n]
+# No hold check on the asynchronous host-domain reset, as above
+set_false_path -hold -from [get_ports rst_host_n]
+
+# The clocks are asynchronous. Every path between them ends on a two-flop synchronizer (FIFO Gray
+# pointers, reset requests) or on a FIFO word read only after its pointer has passed one, so each
+# direction is bounded to the sample period to keep the pointer bits within one cycle of each other.
+set_max_delay -ignore_clock_latency 8.70 -from [get_clocks clk_host] -to [get_clocks clk_smp]
+# No hold check from host to sample clock, since the capture edge has no fixed phase
+set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_smp]
+# Bound the sample-to-host crossings alike, to the shorter of the two periods
+set_max_delay -ignore_clock_latency 8.70 -from [get_clocks clk_smp] -to [get_clocks clk_host]
+# No hold check from sample to host clock, since the capture edge has no fixed phase
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_host]
