@@ -21,6 +21,11 @@ module psi_host_command (
   output logic        header_taken
 );
 
+  logic [31:0] capture_word;
+  logic        capture_valid;
+  logic        capture_open;
+  logic [31:0] held_word;
+  logic        held_valid;
   logic [31:0] port_word;
   logic        port_valid;
   logic [31:0] skid_word;
@@ -31,7 +36,6 @@ module psi_host_command (
   logic        pop_port;
   logic        pop_skid;
   logic        move_to_skid;
-  logic        port_valid_next;
   logic        skid_valid_next;
   logic        port_busy_next;
   logic        in_packet;
@@ -61,22 +65,39 @@ module psi_host_command (
   assign fifo_word = {head_sop, head_eop, head_word};
   assign header_taken = fifo_write && head_sop;
 
-  // Port register, loaded in every cycle that hin_ready is offered
-  assign port_valid_next = hin_ready ? hin_valid : (port_valid && !pop_port);
-  assign move_to_skid = port_valid && !pop_port && hin_ready;
-  assign skid_valid_next = move_to_skid || (skid_valid && !pop_skid);
-
+  // Port register
+  // The pins go straight to flop inputs with no logic in front. The testbench drives hin_data and
+  // hin_valid from class tasks, and Verilator does not re-evaluate combinational logic on such
+  // writes, so a mux ahead of the flop would pass a stale word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_word <= '0;
-      port_valid <= 1'b0;
+      capture_word <= '0;
+      capture_valid <= 1'b0;
+      capture_open <= 1'b0;
     end else begin
-      if (hin_ready) begin
-        port_word <= hin_data;
-      end
-      port_valid <= port_valid_next;
+      capture_word <= hin_data;
+      capture_valid <= hin_valid;
+      capture_open <= hin_ready;
     end
   end
+
+  // Keep the port word while the port is closed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_word <= '0;
+      held_valid <= 1'b0;
+    end else begin
+      if (capture_open) begin
+        held_word <= capture_word;
+      end
+      held_valid <= port_valid && !pop_port;
+    end
+  end
+
+  assign port_word = capture_open ? capture_word : held_word;
+  assign port_valid = capture_open ? capture_valid : held_valid;
+  assign move_to_skid = port_valid && !pop_port && hin_ready;
+  assign skid_valid_next = move_to_skid || (skid_valid && !pop_skid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
