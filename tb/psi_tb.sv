@@ -195,6 +195,10 @@ module psi_tb;
   int          hin_gap_percent = 0;
   bit          hin_busy = 1'b0;
   int          response_timeout_cycles = 20000;
+  int          mid_packet_stalls = 0;
+  bit          sender_stop = 1'b0;
+  bit          sender_done = 1'b1;
+  bit          sender_cut = 1'b0;
 
   // Configuration shadow
   logic [31:0] shadow_enable = '0;
@@ -725,6 +729,430 @@ module psi_tb;
           fail("hin_ready never rises");
           $display("BENCH FAIL (run %s)", test_name);
           $finish;
+        end
+      end
+    endtask
+
+    // -------------------------------------------------------------------
+    // Command streams across full FIFOs and resets
+    // -------------------------------------------------------------------
+
+    // Commands whose responses do not depend on the sample side's state. Kinds 6 and 7 use
+    // INDEX_SHIFT, so keep them out of a list that crosses a sample reset.
+    function automatic host_command stream_command(int kind, ref logic [31:0] shift);
+      logic [31:0] value;
+      int address;
+      host_command c;
+      value = $urandom;
+      address = 'h0F0 + $urandom_range(0, 15);
+      case (kind)
+        0: c = new('{header(CMD_READ, 0, ADDR_ID)}, '{header(RSP_DATA, 1, ADDR_ID),
+                                                     32'h50534900 + RULES});
+        1: c = new('{header(4'h6, 2, address), value, ~value}, '{header(RSP_ERROR, 0, 2)});
+        2: c = new('{header(CMD_READ, 0, address)}, '{header(RSP_ERROR, 0, 3)});
+        3: c = new('{header(CMD_WRITE, 1, address), value}, '{header(RSP_ERROR, 0, 3)});
+        4: c = new('{header(CMD_SEGMENT, 0, 0)}, '{header(RSP_HEADER, 3, 0), 0, 0, 0});
+        5: c = new('{header(CMD_READ, 1, ADDR_ID), value}, '{header(RSP_ERROR, 0, 2)});
+        6: c = new('{header(CMD_READ, 0, ADDR_INDEX_SHIFT)},
+                   '{header(RSP_DATA, 1, ADDR_INDEX_SHIFT), shift});
+        default: begin
+          c = new('{header(CMD_WRITE, 1, ADDR_INDEX_SHIFT), value},
+                  '{header(RSP_ACK, 0, ADDR_INDEX_SHIFT)});
+          shift = value & 32'h1F;
+        end
+      endcase
+      // header payload unchecked
+      if (kind == 4) for (int i = 1; i < 4; i++) c.care[i] = '0;
+      return c;
+    endfunction
+
+    function automatic void build_commands(int count, bit with_shift, ref host_command list[$]);
+      logic [31:0] shift;
+      shift = shadow_shift;
+      list.delete();
+      for (int n = 0; n < count; n++) begin
+        int kind;
+        kind = $urandom_range(0, with_shift ? 7 : 5);
+        list.push_back(stream_command(kind, shift));
+      end
+    endfunction
+
+    // Offer the words back to back and note when each header is taken. Stop at a host reset,
+    // because the rest of a cut packet would read as a new command.
+    task automatic send_commands(host_command list[$]);
+      while (hin_busy) @(posedge clk_host);
+      hin_busy = 1'b1;
+      sender_done = 1'b0;
+      foreach (list[n]) begin
+        foreach (list[n].words[i]) begin
+          bit stalled;
+          hin_data <= list[n].words[i];
+          hin_valid <= 1'b1;
+          stalled = 1'b0;
+          @(posedge clk_host);
+          while (!(hin_ready === 1'b1 && rst_host_n === 1'b1) && !sender_stop) begin
+            if (i > 0 && rst_host_n === 1'b1 && !stalled) begin
+              mid_packet_stalls++;
+              stalled = 1'b1;
+              sender_cut = 1'b1;
+            end
+            @(posedge clk_host);
+          end
+          sender_cut = 1'b0;
+          if (sender_stop) break;
+          if (i == 0) begin
+            list[n].started = 1'b1;
+            list[n].taken = $realtime;
+          end
+        end
+        if (sender_stop) break;
+      end
+      hin_valid <= 1'b0;
+      hin_busy = 1'b0;
+      sender_done = 1'b1;
+    endtask
+
+    // Check responses in command order. A command taken before the sample reset's release may
+    // end in abort words, and after the first one every older command gets ERROR 1.
+    task automatic check_commands(host_command list[$], realtime reopened, string what,
+                                  output int exact, output int aborted);
+      bit aborting;
+      aborting = 1'b0;
+      exact = 0;
+      aborted = 0;
+      foreach (list[n]) begin
+        host_packet p;
+        bit old;
+        if (!list[n].started) continue;
+        old = list[n].taken < reopened;
+        get_packet(p);
+        if (old && aborting) begin
+          if (p.words.size() != 1 || p.words[0] != ABORT_WORD)
+            fail($sformatf("%s: command %0d (taken at %0.1f ns, reset released at %0.1f ns) got%s after the abort, expected ERROR 1",
+                           what, n, list[n].taken, reopened, p.text()));
+          aborted++;
+        end else if (list[n].fits(p)) exact++;
+        else if (old && p.words.size() == 1 && p.words[0] == ABORT_WORD) begin
+          aborting = 1'b1;
+          aborted++;
+        end else if (old && list[n].padded(p, ABORT_WORD)) begin
+          aborting = 1'b1;
+          aborted++;
+        end else begin
+          string sent;
+          sent = "";
+          foreach (list[n].words[i]) sent = {sent, $sformatf(" %08h", list[n].words[i])};
+          fail($sformatf("%s: command %0d (%s, taken at %0.1f ns) got%s, expected %08h", what, n,
+                         sent, list[n].taken, p.text(), list[n].want[0]));
+        end
+      end
+      host_cycles(60);
+      if (resp_q.size() > 0)
+        fail($sformatf("%s: %0d response words beyond the last command, the first %08h", what,
+                       resp_q.size(), resp_q[0]));
+      resp_q.delete();
+    endtask
+
+    // Command stream against a stalled response port
+    task automatic command_stream(int count, int percent);
+      host_command list[$];
+      int exact;
+      int aborted;
+      note($sformatf("%0d commands against a stalled response port", count));
+      build_commands(count, 1'b1, list);
+      mid_packet_stalls = 0;
+      hout_credit = 0;
+      hout_mode = 2;
+      fork
+        send_commands(list);
+      join_none
+      host_cycles(300);
+      if (sender_done) fail("every command was taken while no response could leave");
+      hout_mode = 1;
+      hout_percent = percent;
+      while (!sender_done) host_cycles(1);
+      check_commands(list, 0, "stalled response port", exact, aborted);
+      hout_mode = 0;
+      if (mid_packet_stalls == 0) fail("hin_ready never fell while a packet was arriving");
+      for (int n = list.size() - 1; n >= 0; n--)
+        if (list[n].words[0] == header(CMD_WRITE, 1, ADDR_INDEX_SHIFT)) begin
+          shadow_write(ADDR_INDEX_SHIFT, list[n].words[1]);
+          break;
+        end
+      note($sformatf("%0d responses exact, hin_ready fell inside %0d packets", exact,
+                     mid_packet_stalls));
+      reg_check(ADDR_INDEX_SHIFT, shadow_shift);
+    endtask
+
+    // Sample reset with commands queued on both sides
+    task automatic reset_in_stream(int count, bit inside_packet);
+      host_command list[$];
+      realtime reopened;
+      int exact;
+      int aborted;
+      note($sformatf("sample reset with the command FIFO full, %s",
+                     inside_packet ? "inside a packet" : "between packets"));
+      build_commands(count, 1'b0, list);
+      mid_packet_stalls = 0;
+      hout_credit = 0;
+      hout_mode = 2;
+      fork
+        send_commands(list);
+      join_none
+      host_cycles(300);
+      // free one response word at a time until hin_ready stops a packet halfway
+      if (inside_packet) begin
+        for (int i = 0; i < 400 && !(sender_cut && hout_credit == 0); i++) begin
+          if (hout_credit == 0) hout_credit = 1;
+          host_cycles(4);
+        end
+        if (!sender_cut) fail("no packet was cut by hin_ready before the reset");
+      end
+      smp_reset(12);
+      reopened = $realtime;
+      host_cycles(20);
+      hout_mode = 1;
+      hout_percent = 35;
+      while (!sender_done) host_cycles(1);
+      check_commands(list, reopened, "sample reset in a full command stream", exact, aborted);
+      hout_mode = 0;
+      if (aborted == 0) fail("the sample reset aborted no command");
+      note($sformatf("%0d responses exact, %0d commands aborted", exact, aborted));
+      check_config();
+    endtask
+
+    // Host reset with both FIFOs full
+    task automatic host_reset_in_stream(int count);
+      host_command list[$];
+      host_packet p;
+      note("host reset with both FIFOs full");
+      build_commands(count, 1'b0, list);
+      hout_credit = 0;
+      hout_mode = 2;
+      fork
+        send_commands(list);
+      join_none
+      host_cycles(300);
+      @(posedge clk_host);
+      #2.71;
+      rst_host_n = 1'b0;
+      sender_stop = 1'b1;
+      host_cycles(6);
+      while (!sender_done) host_cycles(1);
+      sender_stop = 1'b0;
+      hout_mode = 0;
+      resp_q.delete();
+      @(posedge clk_host);
+      rst_host_n <= 1'b1;
+      wait_hin_ready();
+      host_cycles(40);
+      if (resp_q.size() > 0)
+        fail($sformatf("%0d response words of commands from before the host reset, the first %08h",
+                       resp_q.size(), resp_q[0]));
+      resp_q.delete();
+      reg_check(ADDR_ID, 32'h50534900 + RULES);
+      check_config();
+    endtask
+
+    // Overlapping resets with commands in flight
+    task automatic overlapping_resets(bit sample_first, bit sample_released_first);
+      host_command list[$];
+      host_packet p;
+      realtime released;
+      int edges;
+      string order;
+      order = "host reset first";
+      if (sample_first) order = "sample reset first";
+      if (sample_released_first) order = {order, ", sample reset released first"};
+      else order = {order, ", host reset released first"};
+      note($sformatf("overlapping resets, %s", order));
+      build_commands(24, 1'b0, list);
+      hout_credit = 0;
+      hout_mode = 2;
+      fork
+        send_commands(list);
+      join_none
+      host_cycles(120);
+      hout_credit = 3;
+      host_cycles(2);
+      if (sample_first) begin
+        @(posedge clk_smp);
+        #(period_ns * 0.37);
+        rst_smp_n = 1'b0;
+        host_cycles(3);
+        #1.9;
+        rst_host_n = 1'b0;
+        sender_stop = 1'b1;
+      end else begin
+        @(posedge clk_host);
+        #2.71;
+        rst_host_n = 1'b0;
+        sender_stop = 1'b1;
+        smp_cycles(3);
+        #(period_ns * 0.29);
+        rst_smp_n = 1'b0;
+      end
+      armed = 1'b0;
+      epoch_known = 1'b0;
+      shadow_reset();
+      hout_mode = 0;
+      while (!sender_done) host_cycles(1);
+      sender_stop = 1'b0;
+      hin_busy = 1'b1;
+      hin_data <= header(CMD_READ, 0, ADDR_ID);
+      hin_valid <= 1'b1;
+      smp_cycles(10);
+      resp_q.delete();
+
+      // release in order
+      if (sample_released_first) begin
+        @(posedge clk_smp);
+        rst_smp_n <= 1'b1;
+        smp_cycles(9);
+        @(posedge clk_host);
+        rst_host_n <= 1'b1;
+      end else begin
+        @(posedge clk_host);
+        rst_host_n <= 1'b1;
+        host_cycles(9);
+        @(posedge clk_smp);
+        rst_smp_n <= 1'b1;
+      end
+      released = $realtime;
+
+      // Count edges to the first taken word. hin_ready is sampled before each edge, so the edge
+      // that raised it is one earlier.
+      edges = 0;
+      forever begin
+        @(posedge clk_host);
+        edges++;
+        if (hin_ready === 1'b1) break;
+        if (edges > 2000) begin
+          fail("hin_ready never rises after both resets");
+          $display("BENCH FAIL (run %s)", test_name);
+          $finish;
+        end
+      end
+      hin_valid <= 1'b0;
+      hin_busy = 1'b0;
+      if (edges - 1 > 12)
+        fail($sformatf("hin_ready rose %0d clk_host edges after both resets, at most 12 allowed",
+                       edges - 1));
+      expect_packet(header(RSP_DATA, 1, ADDR_ID), "READ offered across both resets", p);
+      if (p.words.size() == 2 && p.words[1] != 32'h50534900 + RULES)
+        fail($sformatf("ID after both resets reads %08h", p.words[1]));
+
+      // port stays open
+      for (int i = 0; i < 40; i++) begin
+        @(posedge clk_host);
+        if (hin_ready !== 1'b1) begin
+          fail("hin_ready fell again after both resets");
+          break;
+        end
+      end
+      if (resp_q.size() > 0)
+        fail($sformatf("%0d response words after the read, the first %08h", resp_q.size(),
+                       resp_q[0]));
+      resp_q.delete();
+      note($sformatf("hin_ready rose %0d clk_host edges after the later release", edges - 1));
+      check_config();
+      reg_check(ADDR_RECORD_COUNT, 32'h0);
+      reg_check(ADDR_SEGMENT, 32'h0);
+    endtask
+
+    // Sample reset while ARM waits for the clear
+    task automatic reset_during_arm();
+      host_packet p;
+      note("sample reset while ARM waits for the clear");
+      smp_reset(6);
+      wait_hin_ready();
+      host_send('{header(CMD_ARM, 0, 0)});
+      host_send('{header(CMD_READ, 0, ADDR_ID)});
+      host_cycles(40);
+      if (resp_q.size() > 0) fail($sformatf("ARM answered %08h during the clear", resp_q[0]));
+      smp_reset(6);
+      expect_packet(ABORT_WORD, "ARM aborted by the sample reset", p);
+      expect_packet(ABORT_WORD, "READ behind the aborted ARM", p);
+      wait_hin_ready();
+      reg_check(ADDR_STATUS, STATUS_CLEARING, STATUS_CLEARING | STATUS_ARMED);
+      smp_cycles(1100);
+      reg_check(ADDR_STATUS, 32'h0, ~STATUS_MARKER_IGNORED);
+      query_static(3, 0, WINDOW_ALL);
+      host_cycles(40);
+      if (resp_q.size() > 0) fail($sformatf("response word %08h after the query", resp_q[0]));
+      resp_q.delete();
+    endtask
+
+    // Sample resets in dense pulses on every rule
+    task automatic resets_in_dense_traffic();
+      // Start from a reset, because the model has not seen the case's pulses.
+      smp_reset(6, 1'b0);
+      wait_hin_ready();
+      for (int n = 0; n < 4; n++) begin
+        bit stale_in_reset;
+        int first_sample;
+        string during;
+        stale_in_reset = (n % 2) == 0;
+        first_sample = (n < 2) ? 230 : 0;
+        during = "no word during the reset";
+        if (stale_in_reset) during = "valid words during the reset";
+        note($sformatf("sample reset in dense pulses, %s, first sample %0d", during,
+                       first_sample));
+        configure_rules(all_rules());
+        tolerant = 1'b1;
+        model_active = 1'b1;
+        ready_mode = 1;
+        ready_percent = 40;
+        wave_dense(400);
+        wave_flush();
+        while (smp_queue.size() > 200) smp_cycles(1);
+
+        // middle values around the reset
+        smp_queue.delete();
+        smp_tag_queue.delete();
+        queue_word(1'b1, 1'b0, {16{8'd50}});
+        queue_word(1'b1, 1'b1, {16{8'd50}});
+        smp_cycles(3);
+        @(posedge clk_smp);
+        #(period_ns * 0.37);
+        rst_smp_n = 1'b0;
+        armed = 1'b0;
+        epoch_known = 1'b0;
+        shadow_reset();
+        if (stale_in_reset)
+          for (int i = 0; i < 8; i++) queue_word(1'b1, i % 3 == 0, {16{8'd50 + 8'(i)}});
+        smp_cycles(12);
+        rst_smp_n <= 1'b1;
+        ready_mode = 0;
+        wait_hin_ready();
+
+        // reset values
+        smp_cycles(20);
+        reg_check(ADDR_RECORD_COUNT, 32'h0);
+        reg_check(ADDR_SEGMENT, 32'h0);
+        for (int r = 0; r < RULES; r++) reg_check(rule_addr(r, REG_DROPS), 32'h0);
+        check_config();
+        check_header(0, 1'b0);
+
+        // Send no valid word until every rule is enabled, so that a stale previous sample
+        // would move the first crossing, at sample 0.
+        tolerant = 1'b0;
+        configure_rules(all_rules());
+        smp_cycles(20);
+        wave_flat(first_sample, 9, 0);
+        wave_flat(wave_base, 16 * 3 - 9, 0);
+        wave_sparse(40);
+        wave_flush();
+        drain();
+        finish_stream("after a reset in dense pulses");
+        reg_check(ADDR_RECORD_COUNT, 32'(rx_rec.size()), 32'hFFFFF);
+        if (rx_rec.size() == 0) fail("no record after the reset in dense pulses");
+        else begin
+          logic [51:0] lead;
+          lead = record_end(rx_rec[0]) - 52'(record_width(rx_rec[0]));
+          if (lead[7:4] != 4'd0 || !rx_rec[0][120 + FLAG_NO_PREV])
+            fail($sformatf("the first record after the reset does not start at sample 0: %s",
+                           record_text(rx_rec[0])));
         end
       end
     endtask
@@ -1579,6 +2007,7 @@ module psi_tb;
 
     task automatic test_saturation();
       run_case("saturation", 1'b1, 1'b1);
+      resets_in_dense_traffic();
     endtask
 
     // Pulse table at every zoom level for several B values
@@ -1738,6 +2167,17 @@ module psi_tb;
       int rows_before;
       int rx_before;
       int padded_words;
+
+      // full FIFOs and resets
+      command_stream(120, 12);
+      reset_in_stream(60, 1'b1);
+      reset_in_stream(60, 1'b0);
+      host_reset_in_stream(60);
+      overlapping_resets(1'b1, 1'b1);
+      overlapping_resets(1'b1, 1'b0);
+      overlapping_resets(1'b0, 1'b1);
+      overlapping_resets(1'b0, 1'b0);
+      reset_during_arm();
 
       configure_rules(all_rules());
       tolerant = 1'b0;
@@ -1919,44 +2359,47 @@ module psi_tb;
     // Rule disabled and enabled in mid-pulse, disable with full pending places
     task automatic test_enable();
       int tag;
-      configure_rules(32'h3);
+      configure_rules(all_rules());
       tolerant = 1'b1;
       model_active = 1'b1;
       model_tracks_writes = 1'b1;
 
-      // disable rule 0 inside a long pulse: its pulse is discarded
-      note("disable in mid-pulse");
-      wave_sparse(30);
-      wave_flat(wave_base, 5, 0);
-      wave_flush();
-      wave_pulse(wave_base, 200, 3, 16 * 200, 3);
-      wave_flat(wave_base, 16 * 20, 2);
-      wave_flush();
-      while (smp_queue.size() > 190) smp_cycles(1);
-      model_tracks_writes = 1'b0;
-      tag = enable_event(0, 1'b0, 0);
-      smp_tag_queue[0] = tag;
-      reg_write(ADDR_RULE_ENABLE, 32'h2);
-      if (smp_queue.size() < 40) fail("the disable was not inside the pulse");
+      // each rule off and on in mid-pulse
+      for (int r = 0; r < RULES; r++) begin
+        int peak;
+        peak = shadow_rule[r][REG_LEVELS][16] ? 5 : 200;
+        note($sformatf("rule %0d disabled in mid-pulse", r));
+        wave_sparse(30);
+        wave_flat(wave_base, 5, 0);
+        wave_flush();
+        wave_pulse(wave_base, peak, 3, 16 * 200, 3);
+        wave_flat(wave_base, 16 * 20, 2);
+        wave_flush();
+        while (smp_queue.size() > 190) smp_cycles(1);
+        model_tracks_writes = 1'b0;
+        tag = enable_event(r, 1'b0, 0);
+        smp_tag_queue[0] = tag;
+        reg_write(ADDR_RULE_ENABLE, all_rules() & ~(32'd1 << r));
+        if (smp_queue.size() < 40) fail("the disable was not inside the pulse");
 
-      // enable it inside the next one: the record starts at the first word it sees
-      note("enable in mid-pulse");
-      wave_sparse(20);
-      wave_flat(wave_base, 3, 0);
-      wave_flush();
-      wave_pulse(wave_base, 210, 2, 16 * 200, 2);
-      wave_flat(wave_base, 16 * 20, 2);
-      wave_flush();
-      while (smp_queue.size() > 190) smp_cycles(1);
-      tag = enable_event(0, 1'b1, 256 * 40);
-      smp_tag_queue[0] = tag;
-      reg_write(ADDR_RULE_ENABLE, 32'h3);
-      if (smp_queue.size() < 40) fail("the enable was not inside the pulse");
-      model_tracks_writes = 1'b1;
-      shadow_write(ADDR_RULE_ENABLE, 32'h3);
-      wave_sparse(60);
-      wave_flush();
-      drain();
+        note($sformatf("rule %0d enabled in mid-pulse", r));
+        wave_sparse(20);
+        wave_flat(wave_base, 3, 0);
+        wave_flush();
+        wave_pulse(wave_base, peak + ((peak > 100) ? 10 : -3), 2, 16 * 200, 2);
+        wave_flat(wave_base, 16 * 20, 2);
+        wave_flush();
+        while (smp_queue.size() > 190) smp_cycles(1);
+        tag = enable_event(r, 1'b1, 256 * 40);
+        smp_tag_queue[0] = tag;
+        reg_write(ADDR_RULE_ENABLE, all_rules());
+        if (smp_queue.size() < 40) fail("the enable was not inside the pulse");
+        model_tracks_writes = 1'b1;
+        shadow_write(ADDR_RULE_ENABLE, all_rules());
+        wave_sparse(40);
+        wave_flush();
+        drain();
+      end
 
       // a limit written while the rule runs
       reg_write(rule_addr(1, REG_WIDTH_MAX), 900);
@@ -1966,34 +2409,38 @@ module psi_tb;
       finish_stream("enable in mid-pulse");
       for (int r = 0; r < RULES; r++) reg_check(rule_addr(r, REG_DROPS), 32'h0);
 
-      // stalled east port: fill both places, disable, then release
-      note("disable with full pending places and a stalled east port");
-      ready_mode = 2;
-      smp_cycles(2);
-      for (int i = 0; i < 12; i++) begin
-        wave_flat(wave_base, 40, 0);
-        wave_pulse(wave_base, 220, 1, 8, 1);
-      end
-      wave_flat(wave_base, 16 * 10, 0);
-      wave_flush();
-      wait_queue_empty();
-      smp_cycles(40);
-      model_tracks_writes = 1'b0;
-      reg_write(ADDR_RULE_ENABLE, 32'h2);
-      model.set_enable(0, 1'b0);
-      model_tracks_writes = 1'b1;
-      shadow_write(ADDR_RULE_ENABLE, 32'h2);
-      smp_cycles(200);
-      ready_mode = 0;
-      drain();
-      finish_stream("disable with pending pulses", 1'b1);
+      // each rule disabled with full places
+      for (int r = 0; r < RULES; r++) begin
+        note($sformatf("rule %0d disabled with full pending places and a stalled east port", r));
+        ready_mode = 2;
+        smp_cycles(2);
+        for (int i = 0; i < 12; i++) begin
+          wave_flat(wave_base, 40, 0);
+          wave_pulse(wave_base, 220, 1, 8, 1);
+          wave_flat(wave_base, 40, 0);
+          wave_pulse(wave_base, 2, 1, 8, 1);
+        end
+        wave_flat(wave_base, 16 * 10, 0);
+        wave_flush();
+        wait_queue_empty();
+        smp_cycles(40);
+        model_tracks_writes = 1'b0;
+        reg_write(ADDR_RULE_ENABLE, all_rules() & ~(32'd1 << r));
+        model.set_enable(r, 1'b0);
+        model_tracks_writes = 1'b1;
+        shadow_write(ADDR_RULE_ENABLE, all_rules() & ~(32'd1 << r));
+        smp_cycles(200);
+        ready_mode = 0;
+        drain();
+        finish_stream($sformatf("rule %0d disabled with pending pulses", r), 1'b1);
 
-      // enabled again: nothing stale comes out
-      reg_write(ADDR_RULE_ENABLE, 32'h3);
-      wave_sparse(40);
-      wave_flush();
-      drain();
-      finish_stream("enabled again");
+        // enabled again
+        reg_write(ADDR_RULE_ENABLE, all_rules());
+        wave_sparse(30);
+        wave_flush();
+        drain();
+        finish_stream($sformatf("rule %0d enabled again", r));
+      end
     endtask
 
     // Arm during pulses, during a query and during a clear

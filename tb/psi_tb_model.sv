@@ -274,6 +274,43 @@ package psi_tb_model_pkg;
     endfunction
   endclass
 
+  // Command packet with the response that it expects
+  class host_command;
+    logic [31:0] words[$];
+    logic [31:0] want[$];
+    logic [31:0] care[$];
+    realtime     taken;
+    bit          started;
+
+    function new(logic [31:0] command[$], logic [31:0] response[$]);
+      words = command;
+      want = response;
+      foreach (want[i]) care.push_back('1);
+      started = 1'b0;
+    endfunction
+
+    function bit fits(host_packet p);
+      if (p.words.size() != want.size()) return 1'b0;
+      foreach (want[i]) if (((p.words[i] ^ want[i]) & care[i]) != 0) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Response cut short by abort words after a correct beginning
+    function bit padded(host_packet p, logic [31:0] abort_word);
+      int i;
+      if (p.words.size() != want.size() || p.words.size() < 2) return 1'b0;
+      if (((p.words[0] ^ want[0]) & care[0]) != 0) return 1'b0;
+      i = 1;
+      while (i < want.size() && p.words[i] != abort_word) begin
+        if (((p.words[i] ^ want[i]) & care[i]) != 0) return 1'b0;
+        i++;
+      end
+      if (i == want.size()) return 1'b0;
+      for (; i < want.size(); i++) if (p.words[i] != abort_word) return 1'b0;
+      return 1'b1;
+    endfunction
+  endclass
+
   // Expected index contents over a prefix of the record stream
   class index_image;
     int first[3][1024];
