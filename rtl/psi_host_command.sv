@@ -12,13 +12,13 @@ module psi_host_command (
   // link state
   input  logic        link_open,
   input  logic        link_open_next,
-  input  logic        teardown,
 
   // command FIFO write half
   input  logic        fifo_full,
   output logic        fifo_write,
   output logic [33:0] fifo_word,
-  output logic        header_taken
+  output logic        header_taken,
+  output logic        header_aborted
 );
 
   logic [31:0] capture_word;
@@ -42,6 +42,7 @@ module psi_host_command (
   logic        in_packet_next;
   logic [3:0]  words_left;
   logic        dropping;
+  logic        discard;
   logic        forward;
   logic        head_sop;
   logic        head_eop;
@@ -50,9 +51,12 @@ module psi_host_command (
   assign head_valid = skid_valid || port_valid;
   assign head_word = skid_valid ? skid_word : port_word;
 
-  // Forward to the FIFO, or discard the rest of an aborted command
+  // Forward to the FIFO, or discard the words of aborted commands
+  // Every word still queued while the link is closed is discarded. Its command
+  // was bound for a FIFO that the sample reset clears, so it counts as aborted.
+  assign discard = !link_open || dropping;
   assign forward = link_open && !fifo_full && !dropping;
-  assign pop = head_valid && (forward || dropping);
+  assign pop = head_valid && (forward || discard);
   assign pop_skid = pop && skid_valid;
   assign pop_port = pop && !skid_valid;
 
@@ -64,6 +68,7 @@ module psi_host_command (
   assign fifo_write = head_valid && forward;
   assign fifo_word = {head_sop, head_eop, head_word};
   assign header_taken = fifo_write && head_sop;
+  assign header_aborted = pop && head_sop && discard;
 
   // Port register
   // The pins go straight to flop inputs with no logic in front. The testbench drives hin_data and
@@ -137,11 +142,11 @@ module psi_host_command (
     end
   end
 
-  // Drop what remains of a command cut by a sample reset
+  // Drop what remains of a command cut by a sample reset, also after the port reopens
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropping <= 1'b0;
-    end else if (teardown) begin
+    end else if (!link_open) begin
       dropping <= in_packet_next;
     end else if (pop && head_eop) begin
       dropping <= 1'b0;

@@ -44,6 +44,7 @@ module psi_host_link (
   logic        teardown;
   logic        host_clear;
   logic        header_taken;
+  logic        header_aborted;
   logic        command_write;
   logic [33:0] command_word;
   logic        command_full;
@@ -136,27 +137,28 @@ module psi_host_link (
     .hin_ready      (hin_ready),
     .link_open      (link_open),
     .link_open_next (link_open_next),
-    .teardown       (teardown),
     .fifo_full      (command_full),
     .fifo_write     (command_write),
     .fifo_word      (command_word),
-    .header_taken   (header_taken)
+    .header_taken   (header_taken),
+    .header_aborted (header_aborted)
   );
 
   // Response output and abort words
   psi_host_response u_response (
-    .clk          (clk_host),
-    .rst_n        (rst_host_n),
-    .test_enable  (scan_en),
-    .link_open    (link_open),
-    .teardown     (teardown),
-    .header_taken (header_taken),
-    .fifo_empty   (response_empty),
-    .fifo_word    (response_word),
-    .fifo_pop     (response_pop),
-    .hout_data    (hout_data),
-    .hout_valid   (hout_valid),
-    .hout_ready   (hout_ready)
+    .clk            (clk_host),
+    .rst_n          (rst_host_n),
+    .test_enable    (scan_en),
+    .link_open      (link_open),
+    .teardown       (teardown),
+    .header_taken   (header_taken),
+    .header_aborted (header_aborted),
+    .fifo_empty     (response_empty),
+    .fifo_word      (response_word),
+    .fifo_pop       (response_pop),
+    .hout_data      (hout_data),
+    .hout_valid     (hout_valid),
+    .hout_ready     (hout_ready)
   );
 
   // Crossing FIFOs

@@ -11,6 +11,7 @@ module psi_host_response
   input  logic        link_open,
   input  logic        teardown,
   input  logic        header_taken,
+  input  logic        header_aborted,
 
   // response FIFO read half
   input  logic        fifo_empty,
@@ -218,7 +219,7 @@ module psi_host_response
       abort_errors <= '0;
     end else begin
       padding <= teardown ? in_packet_next : (padding && in_packet_next);
-      abort_errors <= abort_errors + (teardown ? 8'(pending) : 8'd0) - load_error;
+      abort_errors <= abort_errors + (teardown ? 8'(pending) : 8'd0) + header_aborted - load_error;
     end
   end
 
