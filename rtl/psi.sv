@@ -49,7 +49,7 @@ module psi
   logic [43:0]             marker_count;
   logic                    marker_ignored;
   logic [7:0]              segment_latest;
-  logic [127:0]            spine_data;
+  logic [127:0]            spine_early;
   logic [7:0]              spine_previous;
   logic [127:0]            spine_peak;
   logic [43:0]             spine_count;
@@ -84,6 +84,7 @@ module psi
   logic [9:0]              rd_seq;
   logic                    rd_advance;
   logic [127:0]            rd_data;
+  logic [44:0]             rd_offset;
   logic                    hold_valid;
   logic [127:0]            hold_record;
   logic [19:0]             hold_seq;
@@ -125,9 +126,13 @@ module psi
   logic                    segment_read;
   logic [7:0]              segment_number;
   logic                    query_busy;
-  logic                    walk_read;
-  logic [1:0]              walk_level;
-  logic [9:0]              walk_index;
+  logic [2:0]              walk_read_full;
+  logic [2:0]              walk_read_empty;
+  logic                    walk_child_pick;
+  logic [1:0]              walk_child_level;
+  logic [9:0]              walk_child_index;
+  logic [1:0]              walk_succ_level;
+  logic [9:0]              walk_succ_index;
   logic                    node_load;
   logic [1:0]              node_level;
   logic [9:0]              node_index;
@@ -185,7 +190,7 @@ module psi
     .marker_count   (marker_count),
     .marker_ignored (marker_ignored),
     .segment_latest (segment_latest),
-    .spine_data     (spine_data),
+    .spine_early    (spine_early),
     .spine_previous (spine_previous),
     .spine_peak     (spine_peak),
     .spine_count    (spine_count),
@@ -203,7 +208,7 @@ module psi
       .rule_enable    (rule_enable[r]),
       .word_data      (word_data),
       .word_valid     (word_valid),
-      .spine_data     (spine_data),
+      .spine_early    (spine_early),
       .spine_previous (spine_previous),
       .spine_peak     (spine_peak),
       .spine_count    (spine_count),
@@ -263,7 +268,9 @@ module psi
     .rd_issue    (rd_issue),
     .rd_seq      (rd_seq),
     .rd_advance  (rd_advance),
+    .arm_count   (arm_count),
     .rd_data     (rd_data),
+    .rd_offset   (rd_offset),
     .hold_valid  (hold_valid),
     .hold_record (hold_record),
     .hold_seq    (hold_seq)
@@ -276,6 +283,8 @@ module psi
     .scan_en         (scan_en),
     .write_slot      (write_slot),
     .count_now       (count_now),
+    .acc_valid       (acc_valid),
+    .acc_count       (acc_record[51:8]),
     .hold_valid      (hold_valid),
     .hold_record     (hold_record),
     .hold_seq        (hold_seq),
@@ -329,9 +338,13 @@ module psi
     .pending_valid   (pending_valid),
     .pending_index   (pending_index),
     .pending_word    (pending_word),
-    .walk_read       (walk_read),
-    .walk_level      (walk_level),
-    .walk_index      (walk_index),
+    .walk_read_full  (walk_read_full),
+    .walk_read_empty (walk_read_empty),
+    .walk_child_pick (walk_child_pick),
+    .walk_child_level (walk_child_level),
+    .walk_child_index (walk_child_index),
+    .walk_succ_level (walk_succ_level),
+    .walk_succ_index (walk_succ_index),
     .node_load       (node_load),
     .node_level      (node_level),
     .node_index      (node_index),
@@ -381,9 +394,13 @@ module psi
     .arm_shift          (arm_shift),
     .node_word          (node_word),
     .node_nonempty      (node_nonempty),
-    .walk_read          (walk_read),
-    .walk_level         (walk_level),
-    .walk_index         (walk_index),
+    .walk_read_full     (walk_read_full),
+    .walk_read_empty    (walk_read_empty),
+    .walk_child_pick    (walk_child_pick),
+    .walk_child_level   (walk_child_level),
+    .walk_child_index   (walk_child_index),
+    .walk_succ_level    (walk_succ_level),
+    .walk_succ_index    (walk_succ_index),
     .node_load          (node_load),
     .node_level         (node_level),
     .node_index         (node_index),
@@ -391,6 +408,7 @@ module psi
     .rd_seq             (rd_seq),
     .rd_advance         (rd_advance),
     .rd_data            (rd_data),
+    .rd_offset          (rd_offset),
     .header_read        (header_read),
     .header_segment     (header_segment),
     .header_data        (header_data),

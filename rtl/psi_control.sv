@@ -109,6 +109,8 @@ module psi_control
   logic          register_write;
   logic          register_clk;
   logic [31:0]   bus_value;
+  logic [31:0]   bus_capture;
+  logic          bus_hit;
 
   exec_state_t   exec_state;
   reply_kind_t   reply_kind;
@@ -121,7 +123,7 @@ module psi_control
   logic          reply_frees_command;
   logic          stream_query;
   logic          abort_sent;
-  logic          bus_wait;
+  logic [1:0]    bus_wait;
   logic          streaming;
   logic          stream_take;
   logic          stream_in_packet;
@@ -292,6 +294,17 @@ module psi_control
     end
   end
 
+  // Capture the slices' answer before it reaches the reply mux, because it comes from across the die
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_capture <= '0;
+      bus_hit <= 1'b0;
+    end else begin
+      bus_capture <= bus_value;
+      bus_hit <= |cfg_rvalid;
+    end
+  end
+
   // Query engine arguments, taken with the start strobes
   assign query_zoom = held_arg[1:0];
   assign query_window_start = {payload_0[19:0], payload_1};
@@ -315,7 +328,7 @@ module psi_control
       reply_frees_command <= 1'b0;
       stream_query <= 1'b0;
       abort_sent <= 1'b0;
-      bus_wait <= 1'b0;
+      bus_wait <= '0;
       cfg_wr <= 1'b0;
       cfg_rd <= 1'b0;
       register_write <= 1'b0;
@@ -365,7 +378,7 @@ module psi_control
                   end else if (rule_address) begin
                     exec_state <= EXEC_BUS_READ;
                     cfg_rd <= 1'b1;
-                    bus_wait <= 1'b1;
+                    bus_wait <= 2'd2;
                   end else begin
                     exec_state <= EXEC_REPLY;
                     reply_kind <= REPLY_ERROR;
@@ -388,14 +401,15 @@ module psi_control
             end
           end
 
-          // The slices answer in the cycle after cfg_rd
+          // The slices answer in the cycle after cfg_rd, and the capture registers a cycle later
           EXEC_BUS_READ: begin
-            bus_wait <= 1'b0;
-            if (!bus_wait) begin
+            if (bus_wait != 2'd0) begin
+              bus_wait <= bus_wait - 2'd1;
+            end else begin
               exec_state <= EXEC_REPLY;
-              if (|cfg_rvalid) begin
+              if (bus_hit) begin
                 reply_kind <= REPLY_DATA;
-                reply_value <= bus_value;
+                reply_value <= bus_capture;
               end else begin
                 reply_kind <= REPLY_ERROR;
                 error_code <= ERROR_ADDRESS[1:0];

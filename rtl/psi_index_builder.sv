@@ -6,6 +6,8 @@ module psi_index_builder (
   input  logic         scan_en,
   input  logic         write_slot,
   input  logic [43:0]  count_now,
+  input  logic         acc_valid,
+  input  logic [43:0]  acc_count,
   input  logic         hold_valid,
   input  logic [127:0] hold_record,
   input  logic [19:0]  hold_seq,
@@ -42,6 +44,7 @@ module psi_index_builder (
   logic        leaf_clk;
   logic        node_clk;
   logic        pending_clk;
+  logic        hold_clk;
   logic        clear_count_enable;
   logic        leaf_clock_enable;
   logic        node_clock_enable;
@@ -54,11 +57,14 @@ module psi_index_builder (
   logic        index_hold;
 
   // Record classification
+  logic [44:0] acc_offset;
   logic [44:0] offset;
   logic [43:0] scaled;
   logic        before_arm;
   logic        beyond_tree;
   logic [9:0]  record_leaf;
+  logic [13:0] float_min;
+  logic [13:0] float_max;
   logic        indexable;
   logic        take_record;
   logic        first_record;
@@ -143,8 +149,26 @@ module psi_index_builder (
     end
   end
 
-  // Find the leaf of the held record
-  assign offset = {1'b0, hold_record[51:8]} - {1'b0, arm_count};
+  // Subtract the arm count as the record buffer takes the record, and scale it in the read slot.
+  // arm_count only changes at the end of a read slot, so the held difference matches the
+  // value that the read slot would see.
+  assign acc_offset = {1'b0, acc_count} - {1'b0, arm_count};
+
+  psi_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (acc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+    end else begin
+      offset <= acc_offset;
+    end
+  end
+
   assign before_arm = offset[44];
   assign scaled = offset[43:0] >> arm_shift;
   assign beyond_tree = |scaled[43:10];
@@ -261,11 +285,22 @@ module psi_index_builder (
   assign accumulate = write_slot && stage_valid && !stage_stall;
   assign pending_written = write_slot && upper_write && !upper_from_l1;
 
+  // Convert the held width in the read slot, ahead of the write slot that accumulates it
   psi_index_width_float u_width_float (
     .width    (hold_record[75:52]),
-    .code_min (width_min),
-    .code_max (width_max)
+    .code_min (float_min),
+    .code_max (float_max)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width_min <= '0;
+      width_max <= '0;
+    end else if (!write_slot) begin
+      width_min <= float_min;
+      width_max <= float_max;
+    end
+  end
 
   // Clock each accumulator only on the edges that change it
   assign clear_count_enable = arm_now || (clearing && write_slot && clear_slot) || clear_finish;

@@ -21,9 +21,13 @@ module psi_index_memory (
   input  logic        pending_valid,
   input  logic [3:0]  pending_index,
   input  logic [63:0] pending_word,
-  input  logic        walk_read,
-  input  logic [1:0]  walk_level,
-  input  logic [9:0]  walk_index,
+  input  logic [2:0]  walk_read_full,
+  input  logic [2:0]  walk_read_empty,
+  input  logic        walk_child_pick,
+  input  logic [1:0]  walk_child_level,
+  input  logic [9:0]  walk_child_index,
+  input  logic [1:0]  walk_succ_level,
+  input  logic [9:0]  walk_succ_index,
   input  logic        node_load,
   input  logic [1:0]  node_level,
   input  logic [9:0]  node_index,
@@ -42,6 +46,11 @@ module psi_index_memory (
   logic        upper_macro_write;
   logic        upper_macro_read;
   logic [7:0]  upper_walk_address;
+  logic [7:0]  child_upper_address;
+  logic [7:0]  succ_upper_address;
+  logic [8:0]  leaf_walk_address;
+  logic [2:0]  walk_select;
+  logic        use_child;
   logic [7:0]  upper_address;
   logic [63:0] leaf_rdata_0;
   logic [63:0] leaf_rdata_1;
@@ -53,17 +62,24 @@ module psi_index_memory (
   logic [63:0] open_word;
   logic [63:0] macro_word;
 
-  // Decode the walk address, which arrives late by design
-  assign leaf_read[0] = walk_read && walk_level == 2'd0 && !walk_index[9];
-  assign leaf_read[1] = walk_read && walk_level == 2'd0 && walk_index[9];
-  assign upper_read = walk_read && walk_level != 2'd0;
-  assign upper_walk_address = walk_level == 2'd1 ? {1'b0, walk_index[6:0]} : {4'b1000, walk_index[3:0]};
+  // Pick the walk read by the node register's empty test, which is the only late term.
+  // Both outcomes arrive decoded, so the test only drives the last multiplexers.
+  assign node_nonempty = node_word[34:20] != 15'd0 && node_word[35] == epoch;
+  assign use_child = node_nonempty && walk_child_pick;
+  assign walk_select = node_nonempty ? walk_read_full : walk_read_empty;
+
+  assign leaf_read = walk_select[1:0];
+  assign upper_read = walk_select[2];
+  assign child_upper_address = walk_child_level == 2'd1 ? {1'b0, walk_child_index[6:0]} : {4'b1000, walk_child_index[3:0]};
+  assign succ_upper_address = walk_succ_level == 2'd1 ? {1'b0, walk_succ_index[6:0]} : {4'b1000, walk_succ_index[3:0]};
+  assign upper_walk_address = use_child ? child_upper_address : succ_upper_address;
+  assign leaf_walk_address = use_child ? walk_child_index[8:0] : walk_succ_index[8:0];
 
   // Give write slots to the builder and the other cycles to the walk
   assign leaf_enable = write_slot ? leaf_write : leaf_read;
   assign leaf_macro_write = write_slot ? leaf_write : 2'b00;
   assign leaf_macro_read = write_slot ? 2'b00 : leaf_read;
-  assign leaf_address = write_slot ? leaf_addr : walk_index[8:0];
+  assign leaf_address = write_slot ? leaf_addr : leaf_walk_address;
   assign upper_enable = write_slot ? upper_write : upper_read;
   assign upper_macro_write = write_slot && upper_write;
   assign upper_macro_read = !write_slot && upper_read;
@@ -148,7 +164,5 @@ module psi_index_memory (
       node_word <= macro_word;
     end
   end
-
-  assign node_nonempty = node_word[34:20] != 15'd0 && node_word[35] == epoch;
 
 endmodule

@@ -19,9 +19,13 @@ module psi_query_engine (
   input  logic [4:0]   arm_shift,
   input  logic [63:0]  node_word,
   input  logic         node_nonempty,
-  output logic         walk_read,
-  output logic [1:0]   walk_level,
-  output logic [9:0]   walk_index,
+  output logic [2:0]   walk_read_full,
+  output logic [2:0]   walk_read_empty,
+  output logic         walk_child_pick,
+  output logic [1:0]   walk_child_level,
+  output logic [9:0]   walk_child_index,
+  output logic [1:0]   walk_succ_level,
+  output logic [9:0]   walk_succ_index,
   output logic         node_load,
   output logic [1:0]   node_level,
   output logic [9:0]   node_index,
@@ -29,6 +33,7 @@ module psi_query_engine (
   output logic [9:0]   rd_seq,
   output logic         rd_advance,
   input  logic [127:0] rd_data,
+  input  logic [44:0]  rd_offset,
   output logic         header_read,
   output logic [7:0]   header_segment,
   input  logic [95:0]  header_data,
@@ -43,6 +48,7 @@ module psi_query_engine (
     IDLE,
     SETUP_START,
     SETUP_END,
+    SETUP_HIGH,
     ALIGN,
     WALK,
     FINISH,
@@ -94,6 +100,7 @@ module psi_query_engine (
   logic         unit_borrow;
   logic [43:0]  unit_scaled;
   logic         unit_beyond;
+  logic [43:0]  record_scaled;
   logic [9:0]   leaf_low;
   logic [9:0]   leaf_high;
   logic         low_beyond;
@@ -127,6 +134,20 @@ module psi_query_engine (
   logic         node_read;
   logic         finish_walk;
   logic         record_read;
+  logic         walk_read;
+  logic [1:0]   walk_level;
+  logic [9:0]   walk_index;
+  logic         walk_base;
+  logic         full_child;
+  logic         full_leaf;
+  logic         full_next;
+  logic         empty_next;
+  logic [2:0]   child_select;
+  logic [2:0]   succ_select;
+  logic         step_valid;
+  logic         step_node;
+  logic         step_record;
+  logic [2:0]   step_add;
 
   // Record reads
   logic         mode_record;
@@ -222,21 +243,14 @@ module psi_query_engine (
   assign active = state == WALK && run;
   assign target_level = zoom == 2'd0 ? 2'd0 : zoom - 2'd1;
 
-  // Shared subtract and shift, for the window bounds and for the end-time check
-  always_comb begin
-    unit_value = rd_data[51:8];
-    unit_extra = 1'b0;
-    if (state == SETUP_START) begin
-      unit_value = window_start[51:8];
-    end else if (state == SETUP_END) begin
-      unit_value = window_end[51:8];
-      unit_extra = window_end[7:0] == 8'd0;
-    end
-  end
+  // Subtract the arm count from a window bound, one bound per setup cycle
+  assign unit_value = state == SETUP_START ? window_start[51:8] : window_end[51:8];
+  assign unit_extra = state != SETUP_START && window_end[7:0] == 8'd0;
 
   // Fold the extra borrow into one subtractor through a guard bit
   assign unit_wide = {1'b0, unit_value, 1'b0} - {1'b0, arm_count, unit_extra};
-  assign unit_difference = unit_wide[45:1];
+
+  // Scale the registered difference in the following cycle
   assign unit_borrow = unit_difference[44];
   assign unit_scaled = unit_difference[43:0] >> arm_shift;
   assign unit_beyond = |unit_scaled[43:10];
@@ -292,6 +306,24 @@ module psi_query_engine (
   assign node_level = x_level;
   assign node_index = x_index;
 
+  // Decode the read for both outcomes of the node-empty test from registers only.
+  // The index memory picks one with its own node_nonempty, next to the macro pins.
+  assign walk_base = active && !write_slot && !walk_done;
+  assign full_child = fresh && descend;
+  assign full_leaf = fresh && x_level == 2'd0 && zoom == 2'd0;
+  assign full_next = !mode_record && !full_child && !full_leaf && !succ_done;
+  assign empty_next = !mode_record && !succ_done;
+  assign child_select = {child_level != 2'd0, child_level == 2'd0 && child_index[9], child_level == 2'd0 && !child_index[9]};
+  assign succ_select = {succ_level != 2'd0, succ_level == 2'd0 && succ_index[9], succ_level == 2'd0 && !succ_index[9]};
+
+  assign walk_read_full = full_child ? child_select & {3{walk_base}} : succ_select & {3{walk_base && full_next}};
+  assign walk_read_empty = succ_select & {3{walk_base && empty_next}};
+  assign walk_child_pick = full_child;
+  assign walk_child_level = child_level;
+  assign walk_child_index = child_index;
+  assign walk_succ_level = succ_level;
+  assign walk_succ_index = succ_index;
+
   // Address the first record of a leaf from the node register, so that it is read in the step after the leaf
   assign read_seq = first_select ? node_word[19:0] : read_seq_reg;
   assign rd_seq = read_seq[9:0];
@@ -300,7 +332,8 @@ module psi_query_engine (
   assign read_last = mode_record ? records_left == 15'd1 : node_word[34:20] == 15'd1;
 
   // Check the record in the bank-mux registers, a cycle before the record register takes it
-  assign in_span = !unit_borrow && !unit_beyond && unit_scaled[9:0] == leaf_index;
+  assign record_scaled = rd_offset[43:0] >> arm_shift;
+  assign in_span = !rd_offset[44] && record_scaled[43:10] == 34'd0 && record_scaled[9:0] == leaf_index;
   assign in_window = rd_data[51:0] >= window_start && rd_data[51:0] < window_end;
   assign record_row = record_valid && record_on_chip && record_in_span && record_in_window;
   assign record_off = record_valid && !(record_on_chip && record_in_span);
@@ -408,6 +441,7 @@ module psi_query_engine (
       state <= IDLE;
       aborting <= 1'b0;
       status <= '0;
+      unit_difference <= '0;
       leaf_low <= '0;
       leaf_high <= '0;
       low_beyond <= 1'b0;
@@ -425,7 +459,7 @@ module psi_query_engine (
       header_pending <= 1'b0;
       trailer_pending <= 1'b0;
     end else begin
-      if (query_abort && (state == SETUP_START || state == SETUP_END || state == ALIGN || state == WALK)) begin
+      if (query_abort && (state == SETUP_START || state == SETUP_END || state == SETUP_HIGH || state == ALIGN || state == WALK)) begin
         aborting <= 1'b1;
       end
       if (!write_slot) begin
@@ -454,11 +488,16 @@ module psi_query_engine (
           end
         end
         SETUP_START: begin
-          leaf_low <= unit_borrow ? 10'd0 : unit_scaled[9:0];
-          low_beyond <= !unit_borrow && unit_beyond;
+          unit_difference <= unit_wide[45:1];
           state <= SETUP_END;
         end
         SETUP_END: begin
+          unit_difference <= unit_wide[45:1];
+          leaf_low <= unit_borrow ? 10'd0 : unit_scaled[9:0];
+          low_beyond <= !unit_borrow && unit_beyond;
+          state <= SETUP_HIGH;
+        end
+        SETUP_HIGH: begin
           leaf_high <= unit_beyond ? 10'd1023 : unit_scaled[9:0];
           high_none <= unit_borrow;
           state <= ALIGN;
@@ -589,8 +628,23 @@ module psi_query_engine (
     end
   end
 
+  // Register each step's reads, so the counters add from flops a cycle later
+  always_ff @(posedge query_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+      step_node <= 1'b0;
+      step_record <= 1'b0;
+      step_add <= '0;
+    end else begin
+      step_valid <= latch_edge && state == WALK && (node_read || record_read);
+      step_node <= node_read;
+      step_record <= record_read;
+      step_add <= {1'b0, step_cycles} + 3'd1;
+    end
+  end
+
   // Trailer counters
-  assign count_clock_enable = (state == IDLE && query_start) || latch_edge;
+  assign count_clock_enable = (state == IDLE && query_start) || step_valid;
 
   psi_clock_gate u_count_gate (
     .clk         (clk),
@@ -609,11 +663,9 @@ module psi_query_engine (
       record_reads <= '0;
       walk_cycles <= '0;
     end else begin
-      node_reads <= node_reads + {10'd0, node_read};
-      record_reads <= record_reads + {24'd0, record_read};
-      if (node_read || record_read) begin
-        walk_cycles <= walk_cycles + {25'd0, step_cycles} + 27'd1;
-      end
+      node_reads <= node_reads + {10'd0, step_node};
+      record_reads <= record_reads + {24'd0, step_record};
+      walk_cycles <= walk_cycles + {24'd0, step_add};
     end
   end
 

@@ -11,7 +11,9 @@ module psi_record_buffer (
   input  logic         rd_issue,
   input  logic [9:0]   rd_seq,
   input  logic         rd_advance,
+  input  logic [43:0]  arm_count,
   output logic [127:0] rd_data,
+  output logic [44:0]  rd_offset,
   output logic         hold_valid,
   output logic [127:0] hold_record,
   output logic [19:0]  hold_seq
@@ -34,10 +36,12 @@ module psi_record_buffer (
   logic [63:0] dout_hi_0;
   logic [63:0] dout_hi_1;
   logic        read_bank;
+  logic        read_bank_n;
   logic        read_latched;
   logic        dout_clk;
   logic [63:0] mux_lo;
   logic [63:0] mux_hi;
+  logic [63:0] read_lo;
 
   // Hold the accepted record for the write slot two cycles later
   psi_clock_gate u_hold_gate (
@@ -121,12 +125,15 @@ module psi_record_buffer (
     .rdata  (hi_rdata_1)
   );
 
-  // Remember the bank of the read that the macros latch
+  // Remember the bank of the read that the macros latch.
+  // Keep it twice, once inverted, so each copy drives only half of the bank multiplexers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bank <= 1'b0;
+      read_bank_n <= 1'b1;
     end else if (!write_slot && rd_issue) begin
       read_bank <= rd_seq[9];
+      read_bank_n <= ~rd_seq[9];
     end
   end
 
@@ -168,13 +175,18 @@ module psi_record_buffer (
     .gated_clk   (mux_clk)
   );
 
+  // Subtract the arm count from the end clock count alongside, for the query's span check
+  assign read_lo = read_bank_n ? dout_lo_0 : dout_lo_1;
+
   always_ff @(posedge mux_clk or negedge rst_n) begin
     if (!rst_n) begin
       mux_lo <= '0;
       mux_hi <= '0;
+      rd_offset <= '0;
     end else begin
-      mux_lo <= read_bank ? dout_lo_1 : dout_lo_0;
+      mux_lo <= read_lo;
       mux_hi <= read_bank ? dout_hi_1 : dout_hi_0;
+      rd_offset <= {1'b0, read_lo[51:8]} - {1'b0, arm_count};
     end
   end
 

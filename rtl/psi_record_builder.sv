@@ -40,7 +40,12 @@ module psi_record_builder #(
   logic [RULES-1:0]       winner;
   logic [INDEX_WIDTH-1:0] winner_index;
   logic [127:0]           chosen;
+  logic [RULES-1:0]       pop_winner;
+  logic [INDEX_WIDTH-1:0] pop_index;
+  logic [127:0]           popped;
   logic [127:0]           record;
+  logic                   pick_empty_next;
+  logic [RULES-1:0]       pop_next;
 
   logic                   pick_valid;
   logic [127:0]           pick_record;
@@ -106,24 +111,44 @@ module psi_record_builder #(
 
   always_comb begin
     winner_index = '0;
+    pop_index    = '0;
     for (int rule = 0; rule < RULES; rule++) begin
       if (winner[rule]) begin
         winner_index = winner_index | INDEX_WIDTH'(rule);
       end
+      if (head_pop[rule]) begin
+        pop_index = pop_index | INDEX_WIDTH'(rule);
+      end
     end
   end
 
-  // Restore the rule field of the oldest head
   assign chosen = head_entry[winner_index];
-  assign record = {3'b000, chosen[124:112], 4'(winner_index), chosen[107:0]};
 
-  // Take the oldest head into the pick register
-  // Taking a pulse frees its place in the rule's queue at once, and the
-  // register reloads in the cycle that accepts its record.
-  assign acc_valid = pick_valid & write_slot & ~acc_hold & fifo_room;
-  assign load_pick = (~pick_valid | acc_valid) & (|head_valid);
-  assign head_pop  = winner & {RULES{load_pick}};
+  // Decide the pop one cycle ahead
+  // The pop is a register, set when the pick register will be empty in the
+  // next cycle. The oldest head of this cycle stays the oldest in the next
+  // one, because an insert always carries a newer tag. After a pop the pick
+  // register is full for at least one cycle, so a stale winner is never used.
+  assign acc_valid       = pick_valid & write_slot & ~acc_hold & fifo_room;
+  assign pick_empty_next = pick_valid ? acc_valid : ~load_pick;
+  assign pop_next        = winner & {RULES{pick_empty_next}};
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_pop <= '0;
+    end else begin
+      head_pop <= pop_next;
+    end
+  end
+
+  // Restore the rule field of the popped head
+  assign load_pick = |head_pop;
+  assign popped    = head_entry[pop_index];
+  assign record    = {3'b000, popped[124:112], 4'(pop_index), popped[107:0]};
+
+  // Take the popped head into the pick register
+  // The register reloads in the cycle after the one that accepts its record,
+  // which still fills it before the next write slot.
   psi_clock_gate u_pick_gate (
     .clk         (clk),
     .enable      (load_pick),

@@ -11,7 +11,7 @@ module psi_rule_slice #(
   // Sample spine
   input  logic [127:0] word_data,
   input  logic         word_valid,
-  input  logic [127:0] spine_data,
+  input  logic [127:0] spine_early,
   input  logic [7:0]   spine_previous,
   input  logic [127:0] spine_peak,
   input  logic [43:0]  spine_count,
@@ -82,11 +82,8 @@ module psi_rule_slice #(
   logic [1:0]      lead_exists_stage  [FIRST_CARRY:LAST_CARRY];
   logic [1:0]      trail_exists_stage [FIRST_CARRY:LAST_CARRY];
   logic            fresh_3;
-  logic            fresh_4;
   logic [1:0][3:0] lead_position_3;
-  logic [1:0][3:0] lead_position_4;
   logic [1:0][3:0] trail_position_3;
-  logic [1:0][3:0] trail_position_4;
 
   logic [1:0][7:0] lead_offset_7;
   logic [1:0][7:0] trail_offset_7;
@@ -205,18 +202,12 @@ module psi_rule_slice #(
   always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh_3          <= 1'b0;
-      fresh_4          <= 1'b0;
       lead_position_3  <= '0;
-      lead_position_4  <= '0;
       trail_position_3 <= '0;
-      trail_position_4 <= '0;
     end else begin
       fresh_3          <= fresh_2;
-      fresh_4          <= fresh_3;
       lead_position_3  <= lead_position_2;
-      lead_position_4  <= lead_position_3;
       trail_position_3 <= trail_position_2;
-      trail_position_4 <= trail_position_3;
     end
   end
 
@@ -234,17 +225,17 @@ module psi_rule_slice #(
     .peak_last          (peak_last_7)
   );
 
-  // Interpolate crossings, stages 5 to 7
+  // Interpolate crossings, stages 4 to 7
   for (genvar index = 0; index < 2; index++) begin : gen_crossing
     psi_slice_interpolator #(
       .LEADING (1'b1)
     ) u_lead (
       .clk            (slice_clk),
       .rst_n          (rst_n),
-      .spine_data     (spine_data),
+      .spine_early    (spine_early),
+      .fresh          (fresh_3),
+      .position       (lead_position_3[index]),
       .spine_previous (spine_previous),
-      .fresh          (fresh_4),
-      .position       (lead_position_4[index]),
       .polarity       (polarity),
       .level_high     (level_high),
       .level_low      (level_low),
@@ -256,10 +247,10 @@ module psi_rule_slice #(
     ) u_trail (
       .clk            (slice_clk),
       .rst_n          (rst_n),
-      .spine_data     (spine_data),
+      .spine_early    (spine_early),
+      .fresh          (fresh_3),
+      .position       (trail_position_3[index]),
       .spine_previous (spine_previous),
-      .fresh          (fresh_4),
-      .position       (trail_position_4[index]),
       .polarity       (polarity),
       .level_high     (level_high),
       .level_low      (level_low),

@@ -24,14 +24,14 @@ module psi_sample_in (
   output logic [7:0]   segment_latest,
 
   // Delayed copies for the rule slices
-  output logic [127:0] spine_data,
+  output logic [127:0] spine_early,
   output logic [7:0]   spine_previous,
   output logic [127:0] spine_peak,
   output logic [43:0]  spine_count,
   output logic [7:0]   spine_segment
 );
 
-  // Slice stage that reads spine_data, and the stage that writes the queues
+  // Slice stage that reads the previous sample, and the stage that writes the queues
   localparam int INTERPOLATE_STAGE = 4;
   localparam int QUEUE_STAGE = 8;
 
@@ -59,6 +59,8 @@ module psi_sample_in (
   end
 
   // Count clocks and toggle the slot phase
+  // Both counts add in two halves, so the upper carry is a plain AND of the
+  // lower half.
   // The first edge out of reset loads the first word, which must get count 0,
   // so the count holds for that one edge.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -69,9 +71,8 @@ module psi_sample_in (
     end else begin
       count_started <= 1'b1;
       write_slot    <= ~write_slot;
-      if (count_started) begin
-        word_count <= word_count + 44'd1;
-      end
+      word_count    <= {word_count[43:22] + 22'(count_started & (&word_count[21:0])),
+                        word_count[21:0] + 22'(count_started)};
     end
   end
 
@@ -122,7 +123,7 @@ module psi_sample_in (
     end
   end
 
-  assign spine_data     = data_stage[INTERPOLATE_STAGE];
+  assign spine_early    = data_stage[INTERPOLATE_STAGE-1];
   assign spine_previous = previous_sample;
 
   // Take each group of four samples from the copy at the stage where the peak
@@ -133,20 +134,17 @@ module psi_sample_in (
   assign spine_peak[127:96] = data_stage_6;
 
   // Track count and segment of the word at the queue stage
-  // The count runs QUEUE_STAGE behind word_count, so it is loaded with the
-  // negative stage number on the same edge that loads the first word.
+  // The count runs QUEUE_STAGE behind word_count, so it starts from the
+  // negative stage number and holds on the edge that loads the first word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      spine_count   <= '0;
+      spine_count   <= 44'd0 - 44'(QUEUE_STAGE);
       marker_stage  <= '0;
       spine_segment <= '0;
     end else begin
-      if (count_started) begin
-        spine_count <= spine_count + 44'd1;
-      end else begin
-        spine_count <= 44'd0 - 44'(QUEUE_STAGE);
-      end
-      marker_stage <= {marker_stage[QUEUE_STAGE-2:1], marker_valid};
+      spine_count   <= {spine_count[43:22] + 22'(count_started & (&spine_count[21:0])),
+                        spine_count[21:0] + 22'(count_started)};
+      marker_stage  <= {marker_stage[QUEUE_STAGE-2:1], marker_valid};
       if (marker_stage[QUEUE_STAGE-1]) begin
         spine_segment <= spine_segment + 8'd1;
       end

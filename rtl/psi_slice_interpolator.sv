@@ -6,11 +6,13 @@ module psi_slice_interpolator #(
   input  logic         clk,
   input  logic         rst_n,
 
-  // Stage 4
-  input  logic [127:0] spine_data,
-  input  logic [7:0]   spine_previous,
+  // Stage 3
+  input  logic [127:0] spine_early,
   input  logic         fresh,
   input  logic [3:0]   position,
+
+  // Stage 4
+  input  logic [7:0]   spine_previous,
 
   // Levels for y, which is x for a positive rule and 255 - x for a negative one
   input  logic         polarity,
@@ -34,8 +36,13 @@ module psi_slice_interpolator #(
   endfunction
 
   logic [7:0]   invert;
-  logic [7:0]   previous_sample;
   logic [135:0] before_word;
+  logic [7:0]   y_before_4;
+  logic [7:0]   y_after_4;
+  logic         word_start_4;
+  logic         fresh_4;
+  logic [3:0]   position_4;
+  logic [7:0]   previous_sample;
   logic [7:0]   sample_before;
   logic [7:0]   sample_after;
   logic [7:0]   numerator;
@@ -55,12 +62,31 @@ module psi_slice_interpolator #(
 
   assign invert = {8{polarity}};
 
-  // Select the two samples around the crossing
-  // The first word after enable takes y = 0 as the sample before it.
-  assign previous_sample = fresh ? invert : spine_previous;
-  assign before_word     = {spine_data, previous_sample};
-  assign sample_before   = before_word[8*position +: 8] ^ invert;
-  assign sample_after    = spine_data[8*position +: 8] ^ invert;
+  // Select the two samples around the crossing, stage 4
+  // The word is read one stage early. The sample before position 0 belongs
+  // to the previous valid word, which is only known at stage 4.
+  assign before_word = {spine_early, 8'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_before_4   <= '0;
+      y_after_4    <= '0;
+      word_start_4 <= 1'b0;
+      fresh_4      <= 1'b0;
+      position_4   <= '0;
+    end else begin
+      y_before_4   <= before_word[8*position +: 8] ^ invert;
+      y_after_4    <= spine_early[8*position +: 8] ^ invert;
+      word_start_4 <= position == 4'd0;
+      fresh_4      <= fresh;
+      position_4   <= position;
+    end
+  end
+
+  // Take y = 0 before the first word after enable
+  assign previous_sample = fresh_4 ? 8'd0 : spine_previous ^ invert;
+  assign sample_before   = word_start_4 ? previous_sample : y_before_4;
+  assign sample_after    = y_after_4;
 
   // Form numerator and denominator
   always_comb begin
@@ -82,7 +108,7 @@ module psi_slice_interpolator #(
     end else begin
       numerator_5   <= numerator;
       denominator_5 <= denominator;
-      position_5    <= position;
+      position_5    <= position_4;
     end
   end
 

@@ -19,16 +19,11 @@ module psi_slice_peak (
   output logic [7:0]      peak_last
 );
 
-  // Four chain stages of two sample pairs each
+  // Four chain stages of four samples each
   localparam int CHAIN = 4;
 
-  // True when a is further from the idle level than b
-  function automatic logic further(input logic [7:0] a, input logic [7:0] b, input logic negative);
-    if (negative) begin
-      return a < b;
-    end
-    return a > b;
-  endfunction
+  // Values per chain stage, the running extreme and four samples
+  localparam int VALUES = 5;
 
   logic [7:0]      running [0:CHAIN];
   logic [7:0]      first   [0:CHAIN];
@@ -56,58 +51,119 @@ module psi_slice_peak (
   assign second[0]  = {8{polarity}};
 
   for (genvar chain = 0; chain < CHAIN; chain++) begin : gen_chain
-    logic [7:0] running_next;
-    logic [7:0] first_next;
-    logic [7:0] second_next;
+    logic [VALUES-1:0][7:0] value;
+    logic [VALUES-1:0][VALUES-1:0] beats;
+    logic [3:0]             restart_first;
+    logic [3:0]             restart_second;
+    logic [VALUES-1:0]      running_mask;
+    logic [VALUES-1:0]      first_mask;
+    logic [VALUES-1:0]      second_mask;
+    logic [VALUES-1:0]      running_win;
+    logic [VALUES-1:0]      first_win;
+    logic [VALUES-1:0]      second_win;
+    logic [7:0]             running_next;
+    logic [7:0]             first_next;
+    logic [7:0]             second_next;
 
-    // Track the running extreme, restarted at each kept leading crossing
-    // The value before a restart is the extreme of the run that ended. A
-    // leading crossing on the second sample of a pair leaves the first sample
-    // inactive, so the value before either sample is the one before the pair,
-    // and only one compare per pair lies on the chain.
+    // Compare every pair of values once
+    // Index 0 is the running extreme, 1 to 4 the samples in order. The
+    // polarity only inverts each compare result, so ties go to the lower
+    // index for a positive rule and to the upper one for a negative rule.
+    // Either way exactly one value of any set beats all the others.
     always_comb begin
-      running_next = running[chain];
+      value[0] = running[chain];
+      for (int sample = 0; sample < 4; sample++) begin
+        value[sample+1] = spine_peak[8*(4*chain+sample) +: 8];
+      end
+      beats = '0;
+      for (int lower = 0; lower < VALUES; lower++) begin
+        for (int upper = lower + 1; upper < VALUES; upper++) begin
+          beats[lower][upper] = polarity ^ (value[lower] >= value[upper]);
+          beats[upper][lower] = ~beats[lower][upper];
+        end
+      end
+    end
+
+    // Mark the kept leading crossings of this stage
+    always_comb begin
+      for (int sample = 0; sample < 4; sample++) begin
+        restart_first[sample]  = exists_stage[chain][0] & (position_stage[chain][0] == 4'(4 * chain + sample));
+        restart_second[sample] = exists_stage[chain][1] & (position_stage[chain][1] == 4'(4 * chain + sample));
+      end
+    end
+
+    // Select the values that each extreme runs over
+    // The running extreme restarts at the last leading crossing. The value
+    // captured at a crossing covers the run before it, which starts at the
+    // first crossing when both fall in this stage.
+    always_comb begin
+      logic open_run;
+      logic open_first;
+      logic open_second;
+      running_mask    = '0;
+      first_mask      = '0;
+      second_mask     = '0;
+      running_mask[0] = ~(|restart_first) & ~(|restart_second);
+      first_mask[0]   = 1'b1;
+      second_mask[0]  = ~(|restart_first);
+      open_run        = 1'b1;
+      open_first      = 1'b1;
+      open_second     = ~(|restart_first);
+      for (int sample = 3; sample >= 0; sample--) begin
+        if (open_run) begin
+          running_mask[sample+1] = active_stage[chain][4*chain+sample] | restart_first[sample] | restart_second[sample];
+        end
+        if (restart_first[sample] | restart_second[sample]) begin
+          open_run = 1'b0;
+        end
+      end
+      for (int sample = 0; sample < 4; sample++) begin
+        if (restart_first[sample]) begin
+          open_first  = 1'b0;
+          open_second = 1'b1;
+        end
+        if (restart_second[sample]) begin
+          open_second = 1'b0;
+        end
+        if (open_first) begin
+          first_mask[sample+1] = active_stage[chain][4*chain+sample];
+        end
+        if (open_second) begin
+          second_mask[sample+1] = active_stage[chain][4*chain+sample] | restart_first[sample];
+        end
+      end
+    end
+
+    // Pick the extreme of each set
+    always_comb begin
+      for (int index = 0; index < VALUES; index++) begin
+        running_win[index] = running_mask[index];
+        first_win[index]   = first_mask[index];
+        second_win[index]  = second_mask[index];
+        for (int other = 0; other < VALUES; other++) begin
+          if (other != index) begin
+            running_win[index] = running_win[index] & (~running_mask[other] | beats[index][other]);
+            first_win[index]   = first_win[index] & (~first_mask[other] | beats[index][other]);
+            second_win[index]  = second_win[index] & (~second_mask[other] | beats[index][other]);
+          end
+        end
+      end
+      running_next = '0;
       first_next   = first[chain];
       second_next  = second[chain];
-      for (int pair = 0; pair < 2; pair++) begin
-        int          index;
-        logic [7:0]  sample_a;
-        logic [7:0]  sample_b;
-        logic        active_a;
-        logic        active_b;
-        logic        first_a;
-        logic        first_b;
-        logic        second_a;
-        logic        second_b;
-        logic [7:0]  best;
-        index    = 4 * chain + 2 * pair;
-        sample_a = spine_peak[8*index +: 8];
-        sample_b = spine_peak[8*index+8 +: 8];
-        active_a = active_stage[chain][index];
-        active_b = active_stage[chain][index+1];
-        first_a  = exists_stage[chain][0] & (position_stage[chain][0] == 4'(index));
-        first_b  = exists_stage[chain][0] & (position_stage[chain][0] == 4'(index + 1));
-        second_a = exists_stage[chain][1] & (position_stage[chain][1] == 4'(index));
-        second_b = exists_stage[chain][1] & (position_stage[chain][1] == 4'(index + 1));
-        if (active_a & active_b) begin
-          best = further(sample_b, sample_a, polarity) ? sample_b : sample_a;
-        end else if (active_b) begin
-          best = sample_b;
-        end else begin
-          best = sample_a;
+      if (|restart_first) begin
+        first_next = '0;
+      end
+      if (|restart_second) begin
+        second_next = '0;
+      end
+      for (int index = 0; index < VALUES; index++) begin
+        running_next = running_next | (value[index] & {8{running_win[index]}});
+        if (|restart_first) begin
+          first_next = first_next | (value[index] & {8{first_win[index]}});
         end
-        if (first_a | first_b) begin
-          first_next = running_next;
-        end
-        if (second_a | second_b) begin
-          second_next = running_next;
-        end
-        if (first_b | second_b) begin
-          running_next = sample_b;
-        end else if (first_a | second_a) begin
-          running_next = best;
-        end else if ((active_a | active_b) & further(best, running_next, polarity)) begin
-          running_next = best;
+        if (|restart_second) begin
+          second_next = second_next | (value[index] & {8{second_win[index]}});
         end
       end
     end

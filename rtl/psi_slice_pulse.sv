@@ -45,19 +45,17 @@ module psi_slice_pulse (
   endfunction
 
   // Distance in sixteenths between two crossings that lie age words apart
-  // Returns the saturation flag above the 24-bit value. The age is lowered by
-  // one when the later crossing lies earlier in its word, and the decrement
-  // runs beside the offset subtraction.
-  function automatic logic [24:0] span(input logic [16:0] age, input logic [7:0] to, input logic [7:0] from);
+  // Returns the saturation flag above the 24-bit value. The word count is one
+  // less when the later crossing lies earlier in its word, and that count is
+  // kept in a register beside the age, so only the offset subtraction and a
+  // select remain here.
+  function automatic logic [24:0] span(input logic [16:0] age, input logic [16:0] lower, input logic [7:0] to,
+                                       input logic [7:0] from);
     logic [8:0]  delta;
-    logic [16:0] lower;
     logic [16:0] words;
-    logic        saturated;
-    delta     = {1'b0, to} - {1'b0, from};
-    lower     = age ^ {prefix_and(~age) << 1 | 17'd1};
-    words     = delta[8] ? lower : age;
-    saturated = (&age) | words[16];
-    return saturated ? {1'b1, SATURATED} : {1'b0, words[15:0], delta[7:0]};
+    delta = {1'b0, to} - {1'b0, from};
+    words = delta[8] ? lower : age;
+    return words[16] ? {1'b1, SATURATED} : {1'b0, words[15:0], delta[7:0]};
   endfunction
 
   // Count of words, saturating
@@ -76,9 +74,12 @@ module psi_slice_pulse (
   endfunction
 
   // Open pulse and previous pulse
+  // Each age has a companion register that holds the age minus one, all
+  // ones for age 0. A saturated age keeps bit 16 set in both.
   logic        open_lost;
   logic [7:0]  open_lead;
   logic [16:0] open_age;
+  logic [16:0] open_lower;
   logic [7:0]  open_peak;
   logic [23:0] open_interval;
   logic        open_interval_sat;
@@ -86,39 +87,47 @@ module psi_slice_pulse (
   logic        previous_valid;
   logic [7:0]  previous_lead;
   logic [16:0] previous_age;
+  logic [16:0] previous_lower;
 
   logic        carried_done;
   logic        reference_valid;
-  logic [16:0] reference_age;
-  logic [7:0]  reference_lead;
+  logic [24:0] open_span;
+  logic [24:0] previous_span;
   logic [24:0] first_interval;
+  logic [23:0] first_interval_value;
+  logic        first_interval_sat;
   logic [7:0]  lead_gap;
   logic [23:0] second_interval;
-  logic [16:0] first_width_age;
-  logic [7:0]  first_width_lead;
+  logic [24:0] carried_width;
+  logic [24:0] fresh_width;
   logic [24:0] first_width;
-  logic [7:0]  second_width_lead;
+  logic [24:0] second_from_first;
+  logic [24:0] second_from_second;
   logic [24:0] second_width;
   logic        first_pulse;
   logic        second_pulse;
   logic        continuing;
   logic [7:0]  run_first;
 
-  // Choose the lead that the first kept leading crossing measures from
-  assign carried_done    = entry_state & trail_exists[0] & ~open_lost;
-  assign reference_valid = carried_done | previous_valid;
-  assign reference_age   = carried_done ? open_age : previous_age;
-  assign reference_lead  = carried_done ? open_lead : previous_lead;
-  assign first_interval  = span(reference_age, lead_offset[0], reference_lead);
-  assign lead_gap        = lead_offset[1] - lead_offset[0];
-  assign second_interval = {16'd0, lead_gap};
+  // Measure the interval from both possible references
+  // Both spans are formed in parallel and the carried pulse picks one late.
+  assign carried_done         = entry_state & trail_exists[0] & ~open_lost;
+  assign reference_valid      = carried_done | previous_valid;
+  assign open_span            = span(open_age, open_lower, lead_offset[0], open_lead);
+  assign previous_span        = span(previous_age, previous_lower, lead_offset[0], previous_lead);
+  assign first_interval       = carried_done ? open_span : previous_span;
+  assign first_interval_value = reference_valid ? first_interval[23:0] : SATURATED;
+  assign first_interval_sat   = reference_valid & first_interval[24];
+  assign lead_gap             = lead_offset[1] - lead_offset[0];
+  assign second_interval      = {16'd0, lead_gap};
 
   // Measure the widths
-  assign first_width_age   = entry_state ? open_age : 17'd0;
-  assign first_width_lead  = entry_state ? open_lead : lead_offset[0];
-  assign first_width       = span(first_width_age, trail_offset[0], first_width_lead);
-  assign second_width_lead = entry_state ? lead_offset[0] : lead_offset[1];
-  assign second_width      = span(17'd0, trail_offset[1], second_width_lead);
+  assign carried_width      = span(open_age, open_lower, trail_offset[0], open_lead);
+  assign fresh_width        = span(17'd0, 17'h1FFFF, trail_offset[0], lead_offset[0]);
+  assign first_width        = entry_state ? carried_width : fresh_width;
+  assign second_from_first  = span(17'd0, 17'h1FFFF, trail_offset[1], lead_offset[0]);
+  assign second_from_second = span(17'd0, 17'h1FFFF, trail_offset[1], lead_offset[1]);
+  assign second_width       = entry_state ? second_from_first : second_from_second;
 
   // Find the pulses that end in this word
   assign first_pulse  = entry_state ? carried_done : lead_exists[0] & trail_exists[0];
@@ -153,14 +162,14 @@ module psi_slice_pulse (
         pulse_interval[0]     <= open_interval;
         pulse_interval_sat[0] <= open_interval_sat;
         pulse_no_prev[0]      <= open_no_prev;
-        pulse_interval[1]     <= reference_valid ? first_interval[23:0] : SATURATED;
-        pulse_interval_sat[1] <= reference_valid & first_interval[24];
+        pulse_interval[1]     <= first_interval_value;
+        pulse_interval_sat[1] <= first_interval_sat;
         pulse_no_prev[1]      <= ~reference_valid;
         pulse_peak[0]         <= extreme(open_peak, run_first, polarity);
         pulse_peak[1]         <= lead_exists[1] ? peak_before_second : peak_last;
       end else begin
-        pulse_interval[0]     <= reference_valid ? first_interval[23:0] : SATURATED;
-        pulse_interval_sat[0] <= reference_valid & first_interval[24];
+        pulse_interval[0]     <= first_interval_value;
+        pulse_interval_sat[0] <= first_interval_sat;
         pulse_no_prev[0]      <= ~reference_valid;
         pulse_interval[1]     <= second_interval;
         pulse_interval_sat[1] <= 1'b0;
@@ -178,12 +187,14 @@ module psi_slice_pulse (
       open_lost         <= 1'b0;
       open_lead         <= '0;
       open_age          <= '0;
+      open_lower        <= '1;
       open_peak         <= '0;
       open_interval     <= '0;
       open_interval_sat <= 1'b0;
       open_no_prev      <= 1'b0;
     end else begin
-      open_age <= age_step(open_age);
+      open_age   <= age_step(open_age);
+      open_lower <= open_age;
       if (restart) begin
         open_lost <= 1'b0;
       end else if (valid & exit_state) begin
@@ -193,7 +204,8 @@ module psi_slice_pulse (
           open_peak <= extreme(open_peak, peak_last, polarity);
         end else begin
           open_lost <= 1'b0;
-          open_age  <= 17'd1;
+          open_age   <= 17'd1;
+          open_lower <= 17'd0;
           open_peak <= peak_last;
           if (lead_exists[1]) begin
             open_lead         <= lead_offset[1];
@@ -202,8 +214,8 @@ module psi_slice_pulse (
             open_no_prev      <= 1'b0;
           end else begin
             open_lead         <= lead_offset[0];
-            open_interval     <= reference_valid ? first_interval[23:0] : SATURATED;
-            open_interval_sat <= reference_valid & first_interval[24];
+            open_interval     <= first_interval_value;
+            open_interval_sat <= first_interval_sat;
             open_no_prev      <= ~reference_valid;
           end
         end
@@ -217,22 +229,27 @@ module psi_slice_pulse (
       previous_valid <= 1'b0;
       previous_lead  <= '0;
       previous_age   <= '0;
+      previous_lower <= '1;
     end else begin
-      previous_age <= age_step(previous_age);
+      previous_age   <= age_step(previous_age);
+      previous_lower <= previous_age;
       if (restart) begin
         previous_valid <= 1'b0;
       end else if (valid & second_pulse) begin
         previous_valid <= 1'b1;
         previous_lead  <= entry_state ? lead_offset[0] : lead_offset[1];
         previous_age   <= 17'd1;
+        previous_lower <= 17'd0;
       end else if (valid & first_pulse) begin
         previous_valid <= 1'b1;
         if (entry_state) begin
-          previous_lead <= open_lead;
-          previous_age  <= age_step(open_age);
+          previous_lead  <= open_lead;
+          previous_age   <= age_step(open_age);
+          previous_lower <= open_age;
         end else begin
-          previous_lead <= lead_offset[0];
-          previous_age  <= 17'd1;
+          previous_lead  <= lead_offset[0];
+          previous_age   <= 17'd1;
+          previous_lower <= 17'd0;
         end
       end
     end

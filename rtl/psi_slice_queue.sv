@@ -51,12 +51,15 @@ module psi_slice_queue (
   logic [127:0] data_1;
   logic         entry_clk_0;
   logic         entry_clk_1;
+  logic [1:0]   dropped_last;
   logic [16:0]  drop_sum;
 
-  // Count the places left after this cycle's pop
+  // Count the free places before this cycle's pop
+  // A place that the builder frees in this cycle is used from the next
+  // cycle on, so the pop only steers the entry loads and never the take.
   assign pop       = head_pop & (count != 2'd0);
   assign remaining = count - 2'(pop);
-  assign space     = 2'd2 - remaining;
+  assign space     = 2'd2 - count;
   assign take_0    = request[0] & (space != 2'd0);
   assign take_1    = request[1] & (request[0] ? (space == 2'd2) : (space != 2'd0));
   assign took      = take_0 | take_1;
@@ -114,18 +117,22 @@ module psi_slice_queue (
   end
 
   // Update occupancy, pending flags and drop counter
-  assign drop_sum = {1'b0, drop_count} + 17'(dropped);
+  // The counter adds the drops of the cycle before, to keep the take
+  // decision off the increment.
+  assign drop_sum = {1'b0, drop_count} + 17'(dropped_last);
 
   always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       count        <= '0;
       drop_pending <= 1'b0;
       lost_pending <= 1'b0;
+      dropped_last <= '0;
       drop_count   <= '0;
     end else begin
       count        <= remaining + 2'(take_0) + 2'(take_1);
       drop_pending <= (drop_pending & ~took) | (dropped != 2'd0);
       lost_pending <= (lost_pending & ~took) | word_lost;
+      dropped_last <= dropped;
       drop_count   <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
     end
   end
