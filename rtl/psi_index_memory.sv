@@ -35,7 +35,11 @@ module psi_index_memory (
   output logic        node_nonempty
 );
 
-  logic        node_clk;
+  logic        select_clk;
+  logic        leaf_0_clk;
+  logic        leaf_1_clk;
+  logic        upper_clk;
+  logic        open_clk;
   logic [1:0]  leaf_read;
   logic        upper_read;
   logic [1:0]  leaf_enable;
@@ -59,12 +63,23 @@ module psi_index_memory (
   logic        l1_open;
   logic        l2_open;
   logic        pending_open;
+  logic        open_hit;
   logic [63:0] open_word;
-  logic [63:0] macro_word;
+  logic [3:0]  next_select;
+  logic        leaf_0_load;
+  logic        leaf_1_load;
+  logic        upper_load;
+  logic        open_load;
+  logic [63:0] leaf_word_0;
+  logic [63:0] leaf_word_1;
+  logic [63:0] upper_word;
+  logic [63:0] open_node_word;
+  logic [3:0]  node_select;
+  logic [3:0]  test_select_n;
+  logic [3:0]  word_nonempty;
 
-  // Pick the walk read by the node register's empty test, which is the only late term.
+  // Pick the walk read by the node's empty test, which is the only late term.
   // Both outcomes arrive decoded, so the test only drives the last multiplexers.
-  assign node_nonempty = node_word[34:20] != 15'd0 && node_word[35] == epoch;
   assign use_child = node_nonempty && walk_child_pick;
   assign walk_select = node_nonempty ? walk_read_full : walk_read_empty;
 
@@ -118,11 +133,12 @@ module psi_index_memory (
     .rdata  (upper_rdata)
   );
 
-  // Match the node just latched against the open and pending nodes
+  // Match the node being read against the open and pending nodes
   assign leaf_open = node_level == 2'd0 && node_index == open_leaf_index;
   assign l1_open = node_level == 2'd1 && node_index[6:0] == open_l1_index;
   assign l2_open = node_level == 2'd2 && node_index[3:0] == open_l2_index;
   assign pending_open = node_level == 2'd2 && pending_valid && node_index[3:0] == pending_index;
+  assign open_hit = leaf_open || l1_open || l2_open || pending_open;
 
   always_comb begin
     if (leaf_open) begin
@@ -136,33 +152,109 @@ module psi_index_memory (
     end
   end
 
-  // Select the macro by level and bank, all selects come from registers
-  always_comb begin
-    if (node_level != 2'd0) begin
-      macro_word = upper_rdata;
-    end else if (node_index[9]) begin
-      macro_word = leaf_rdata_1;
-    end else begin
-      macro_word = leaf_rdata_0;
-    end
-  end
+  // Decode the word to take, in the order open, upper, leaf bank 1, leaf bank 0
+  assign next_select[3] = open_hit;
+  assign next_select[2] = !open_hit && node_level != 2'd0;
+  assign next_select[1] = !open_hit && node_level == 2'd0 && node_index[9];
+  assign next_select[0] = !open_hit && node_level == 2'd0 && !node_index[9];
 
-  // Node register loads only after a node read, so it holds through stalls
-  psi_clock_gate u_node_gate (
+  // Clock only the register that takes the node
+  assign leaf_0_load = node_load && next_select[0];
+  assign leaf_1_load = node_load && next_select[1];
+  assign upper_load = node_load && next_select[2];
+  assign open_load = node_load && next_select[3];
+
+  psi_clock_gate u_select_gate (
     .clk         (clk),
     .enable      (node_load),
     .test_enable (scan_en),
-    .gated_clk   (node_clk)
+    .gated_clk   (select_clk)
   );
 
-  always_ff @(posedge node_clk or negedge rst_n) begin
+  psi_clock_gate u_leaf_0_gate (
+    .clk         (clk),
+    .enable      (leaf_0_load),
+    .test_enable (scan_en),
+    .gated_clk   (leaf_0_clk)
+  );
+
+  psi_clock_gate u_leaf_1_gate (
+    .clk         (clk),
+    .enable      (leaf_1_load),
+    .test_enable (scan_en),
+    .gated_clk   (leaf_1_clk)
+  );
+
+  psi_clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (upper_load),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  psi_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (open_load),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  // Register each DOUT with nothing in front, at the edge after its read.
+  // The SRAM access leaves too little of the cycle for any gate on these paths.
+  always_ff @(posedge leaf_0_clk or negedge rst_n) begin
     if (!rst_n) begin
-      node_word <= '0;
-    end else if (leaf_open || l1_open || l2_open || pending_open) begin
-      node_word <= open_word;
+      leaf_word_0 <= '0;
     end else begin
-      node_word <= macro_word;
+      leaf_word_0 <= leaf_rdata_0;
     end
   end
+
+  always_ff @(posedge leaf_1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leaf_word_1 <= '0;
+    end else begin
+      leaf_word_1 <= leaf_rdata_1;
+    end
+  end
+
+  always_ff @(posedge upper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_word <= '0;
+    end else begin
+      upper_word <= upper_rdata;
+    end
+  end
+
+  // Running value of an open node, taken at the same edge
+  always_ff @(posedge open_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_node_word <= '0;
+    end else begin
+      open_node_word <= open_word;
+    end
+  end
+
+  // Load the select with the word, so the node word holds until the next node read.
+  // The query engine still reads the word in the write slot after the loop cycle.
+  // An inverted copy drives only the empty test, away from the 64-bit multiplexer.
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      node_select <= 4'b0001;
+      test_select_n <= 4'b1110;
+    end else begin
+      node_select <= next_select;
+      test_select_n <= ~next_select;
+    end
+  end
+
+  // Test every register for a live node, then select, to keep the loop short
+  assign word_nonempty[0] = leaf_word_0[34:20] != 15'd0 && leaf_word_0[35] == epoch;
+  assign word_nonempty[1] = leaf_word_1[34:20] != 15'd0 && leaf_word_1[35] == epoch;
+  assign word_nonempty[2] = upper_word[34:20] != 15'd0 && upper_word[35] == epoch;
+  assign word_nonempty[3] = open_node_word[34:20] != 15'd0 && open_node_word[35] == epoch;
+  assign node_nonempty = |(word_nonempty & ~test_select_n);
+
+  // Select the node word
+  assign node_word = (leaf_word_0 & {64{node_select[0]}}) | (leaf_word_1 & {64{node_select[1]}}) | (upper_word & {64{node_select[2]}}) | (open_node_word & {64{node_select[3]}});
 
 endmodule
