@@ -12,27 +12,34 @@ Rows R1 to R11 are the findings of that review. Rows C1 to C6 are faults that
 also held for the plan and are fixed in the specification as stated. Where a C
 row changes the fix of an R row, the R row says so.
 
-The last column names the testbench run or flow run that must show the fix.
-None of these runs has been made yet.
+The column "Covered by" names the testbench runs (qualifier, windows,
+backpressure, saturation, zoom, wrap, live, segments, resets, enable, arm,
+workload) and the flow runs that must show each fix. The last column gives
+what has been run. All 12 testbench runs pass at commit d0b7a97. The first
+synthesis and the first placement have been made. Placed-and-routed hold and
+the crossings check have not yet been run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 36 18
+   :widths: 5 28 7 30 12 18
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status at commit d0b7a97
    * - R1
      - The walk saw only written nodes. With B = 10, 392 us after arm,
        level-2 node 0 and level-1 node 5 are still open, so a query of the
        last 300 us prunes node 0 and returns one leaf instead of 34.
      - high
-     - When the walk addresses an open or pending node, the node register
-       loads the index builder's accumulator. The select is registered at the
-       read edge, so the multiplexer is outside the walk loop.
+     - When the walk addresses an open or pending node, the index builder's
+       value is read instead of the macro. It loads its own node register
+       beside the three macro registers, and the select follows them in the
+       walk loop.
      - live, zoom
+     - Pass
    * - R2
      - The record buffer wraps after 1,024 records while leaves still point
        at old slots. At 1 MHz pulses and B = 10, a query of leaf 200 at 5 ms
@@ -42,6 +49,7 @@ None of these runs has been made yet.
        last 1,024, and after the read that its end time lies in the leaf's
        span. A failing record is counted as off chip. Amended by C4 and C6.
      - wrap
+     - Pass
    * - R3
      - The 64-bit node word did not hold its fields. Two 24-bit width
        extremes and a 10-bit pointer leave 6 bits of count, so a leaf
@@ -51,6 +59,7 @@ None of these runs has been made yet.
        epoch bit, and 14-bit floating width minimum and maximum rounded
        outward.
      - saturation, zoom
+     - Pass. A zoom-0 read of a saturated leaf is not tested
    * - R4
      - Segment headers written at the marker took records of the previous
        segment. Pulses that end just before the marker reach the arbiter at
@@ -61,6 +70,7 @@ None of these runs has been made yet.
        the first record of a later segment is accepted, and an empty segment
        closes once no pulse of it can still arrive.
      - segments, backpressure
+     - Pass
    * - R5
      - ``rule_hit`` was to pulse for every qualified pulse, but two pulses of
        one rule in one word give one bit in one cycle.
@@ -69,6 +79,7 @@ None of these runs has been made yet.
        at least one pulse of rule r qualified in it. The records still carry
        both pulses.
      - qualifier
+     - Pass
    * - R6
      - The far side of a crossing FIFO learned of a reset two clocks late.
        After ``rst_host_n`` alone, the sample side can see the reset write
@@ -80,6 +91,7 @@ None of these runs has been made yet.
        packet. The plan asserted the far half asynchronously, which C3
        replaces.
      - resets
+     - Pass
    * - R7
      - Gating a disabled rule slice froze its pipeline. A ``rule_hit`` loaded
        at the disable edge stays high, and a frozen pulse comes out on enable
@@ -89,6 +101,8 @@ None of these runs has been made yet.
        pulse state. Width and interval saturate. The condition for closing the
        gate is that of C1.
      - enable
+     - Pass. Width and interval saturation are not tested, because they need
+       more than 65,536 words
    * - R8
      - Arm had no boundary. A pulse that ended 3 clocks before arm is indexed
        at leaf 2^44 - 3 and stops the index, and a query running during arm
@@ -98,6 +112,7 @@ None of these runs has been made yet.
        arm aborts a query in flight, and the epoch bit makes old nodes read as
        empty. The clear is completed before the index is active (C5).
      - arm
+     - Pass
    * - R9
      - The east macro column could not hold its channel logic. With 40 um
        halos on both sides of a 70 um channel no row remains, and moving the
@@ -108,6 +123,8 @@ None of these runs has been made yet.
        70 um of rows) and back-to-back macros 20 um. The column is 1,458 um
        and leaves 162 um for the east output stage.
      - first placement
+     - Made. The column fits, with 305 um for the east output stage in the
+       flow settings after the pipelining
    * - R10
      - The record builder's 1,800 cells were below its flop count. Two
        108-bit pending entries for each of 8 rules are 1,728 flops before the
@@ -117,15 +134,19 @@ None of these runs has been made yet.
        record builder is 1,700. The block is about 34,000 cells at RULES = 8
        and 31,000 at 7, and the first synthesis sets RULES.
      - first synthesis, cell count by unit
+     - Made. 59,199 logic cells at RULES = 4, about twice the plan, so RULES
+       is 4, the lowest accepted value
    * - R11
      - SRAM input hold binds at slow. ``A_DIN`` and ``A_BM`` need 1.05 ns and
        ``A_ADDR`` 0.85 ns of hold at slow, against 0.26 to 0.45 ns of derated
        clock-to-Q, so about 420 nets fail hold.
      - medium
      - About 450 delay cells with rows at the pin edges, or macro clocks early
-       by a designed offset, decided at the first placement. Hold is repaired
-       at both corners.
-     - placed and routed hold
+       by a designed offset. Hold is repaired at both corners.
+     - placed-and-routed hold
+     - Not yet run. The first placement (RULES = 8, ideal clocks) has 325
+       failing SRAM input pins at slow (worst -0.58 ns) and 331 at fast
+       (worst -0.24 ns). The repair is still open
    * - C1
      - Disabling a rule stopped the clock of its pending queue with records
        in it. The oldest-first arbiter then waited on a head that could not be
@@ -134,6 +155,8 @@ None of these runs has been made yet.
      - The slice clock gate closes only when the slice pipeline and its
        pending queue are both empty.
      - enable
+     - Pass. A disable while a pulse is still in the slice pipeline is not
+       tested
    * - C2
      - The level-2 write stall took a record slot at every level-2 close. At
        the full record rate the pending queues overflowed and records were
@@ -143,6 +166,7 @@ None of these runs has been made yet.
        records are still accepted. Only a second level-2 close while one is
        pending stalls acceptance, for one write slot.
      - workload, zoom
+     - Pass
    * - C3
      - A reset of one domain asynchronously cleared FIFO registers (pointers,
        pointer synchronizers, ``hin_ready``, ``hout_valid``) that fed live
@@ -152,7 +176,8 @@ None of these runs has been made yet.
      - Each side learns of the other side's reset through a synchronizer,
        completes a word already offered on ``hout_*``, and clears its own half
        on its own clock. The ports reopen when both halves have cleared.
-     - resets, the crossings check
+     - resets, crossings check
+     - resets pass. The crossings check is not yet run
    * - C4
      - A record overwritten between the sequence check and the read passed
        both checks. The record accepted at the edge that loads the read
@@ -162,6 +187,7 @@ None of these runs has been made yet.
      - The sequence check is repeated at the edge at which the macro latches
        the address.
      - wrap
+     - Pass
    * - C5
      - After a sample-domain reset the epoch register restarts while the
        macros keep their contents, so old index nodes matched the new epoch
@@ -170,6 +196,7 @@ None of these runs has been made yet.
      - The index is cleared after every sample-domain reset, and ``ARM`` and
        ``QUERY`` wait for the clear to finish.
      - arm, resets
+     - Pass
    * - C6
      - Records of pulses longer than 65,536 clocks were reported as off chip.
        The record held the leading time, and the end time rebuilt from it and
@@ -178,12 +205,54 @@ None of these runs has been made yet.
      - medium
      - The record holds the trailing timestamp, and the end-time check uses
        it directly.
-     - windows, and a long-pulse case if the testbench run time allows it
+     - windows
+     - Pass. A pulse longer than 65,536 clocks is not tested
 
 Checked and found sound in the same review: the record read closes in four
 cycles (6.42 to 6.73 ns access at slow against 8.45 ns), the slot rule leaves
 no two users on one SRAM port and sustains one node per two cycles, the
 oldest-first arbiter gives end-time order, the port budgets recompute (4.55,
-2.80, 5.35 and 4.95 ns inside the block), the core of 2,160 x 1,620 um gives
-53% for the first estimate, the walk loop needs about 5.5 ns, the pin counts
-fit every edge, and the DC current limits are far from binding.
+2.80, 5.35 and 4.95 ns inside the block), the pin counts fit every edge, and
+the DC current limits are far from binding. The review's core of 2,160 x
+1,620 um and walk-loop estimate of about 5.5 ns rested on the planned cell
+count. The core was resized from the first synthesis, and the walk loop now
+has about 1.7 ns of logic from node register to macro pins in the per-unit
+timing analysis.
+
+
+Testbench results
+-----------------
+
+The testbench reports these figures, and all 12 runs print ``BENCH PASS``, at
+commit d0b7a97.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Requirement
+   * - ``record_cycles_per_record``
+     - 2.0
+     - One record in every two cycles
+   * - ``walk_cycles_per_node``
+     - 2.0
+     - One node read in every two cycles
+   * - ``read_latency_cycles``
+     - 4
+     - Four cycles
+
+The coverage run gives 99.1% of lines and 98.7% of branches. The mutation runs
+catch 26 of 30 mutants in one set and 18 of 20 in the other. These mutants
+survive:
+
+* the west input register never reset
+* rule 3's clock-gate busy term inverted or stuck at 0, because a disable
+  while a pulse is still in the slice pipeline is not tested
+* a host-link reset-handshake level stuck at 0
+* a synchronizer first stage never reset
+* the control state register never reset
+
+The testbench does not cover width and interval saturation, which need more
+than 65,536 words, nor a zoom-0 read of a saturated leaf.

@@ -2,10 +2,13 @@ Sebastopol-PSI integration notes
 ================================
 
 ``psi`` is delivered as one hard block in IHP SG13G2 for the acquisition ASIC,
-one instance per channel. The core is planned at 2,160 x 1,620 um with nine
-SRAM macros along its east side. Signals use Metal1 to Metal5, the block's power
-grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip. You can route
-TopMetal2 over the whole block.
+one instance per channel, built with ``RULES`` = 4. The flow settings give a
+die of 2,386.56 x 1,787.94 um (core 2,371.20 x 1,750.14 um). Six SRAM macros
+stand in a column along the east side, the segment header pair on the north
+edge and the upper tree macro on the south edge. Signals are routed on Metal2
+to Metal5, the block's power grid uses Metal5 and TopMetal1, and TopMetal2 is
+left to the chip. You can route TopMetal2 over the whole block. The outline is
+not final until timing closes.
 
 The block faces its neighbours on all four sides: the front end on the west,
 the memory controller on the east, the host link on the north and the trigger
@@ -144,7 +147,7 @@ port registers with that assumption. Timing is modelled with an
      - Outside budget
    * - ``rule_hit``
      - out
-     - RULES
+     - 4
      - clk_smp
      - Output delay 3.50 ns
    * - ``scan_en``
@@ -168,14 +171,20 @@ port registers with that assumption. Timing is modelled with an
      - shift
      - 50% of the shift clock
 
-``RULES`` is fixed by the first synthesis and stated in the README. The block
-keeps the remainder of each period for itself: 4.55 ns on the west, 2.80 ns on
+``rule_hit`` has one bit for each of the four rules. The block keeps the remainder of each period for itself: 4.55 ns on the west, 2.80 ns on
 the east, 5.35 ns on the north and 4.95 ns on the south, after the setup
 uncertainty of 0.25 ns (``clk_smp``) or 0.30 ns (``clk_host``). Every input
 goes to a register at the port, and every output leaves a register through at
 most a 2:1 multiplexer, so a budget that you miss cannot be recovered inside
 the block. Port registers on the east side sit next to their pins because the
 east share is the smallest.
+
+Pins are placed as follows. ``smp_*`` run along the whole west edge. ``rec_*``
+sit on the east edge between the record buffer and the leaf pair, clear of
+the macro halos. The host pins are on the north edge west of the header pair,
+and ``rule_hit`` and the scan ports on the south edge west of the upper
+macro. ``hin_data`` and ``hin_valid`` go straight into capture flops, so you
+see only a flop input and its wire on those pins.
 
 The Liberty view of the block will carry its clock insertion delay, so that the
 chip can balance its clock tree to the port registers.
@@ -299,5 +308,5 @@ Hand-off views
      - See the Makefile targets
 
 The memory map of the block is in the document "Sebastopol-PSI memory map".
-None of these views has been built yet. Until the block signs off, the README
-states whether a delivered view comes from a signed-off database.
+None of these views has been built yet, because timing closure and routing are
+not yet complete.

@@ -218,11 +218,11 @@ with ``s`` inactive. A trailing crossing is at the first sample ``P`` with
 processed sample. For sample 0 of a word that is the last sample of the previous
 valid word, whatever the gap.
 
-The crossing's timestamp is ``{t, k, q}``, where ``t`` and ``k`` locate ``P``
+The crossing's timestamp is ``{t, k, f}``, where ``t`` and ``k`` locate ``P``
 and
 
-* leading: ``q = min(15, floor(16 * (H - y[P-1]) / (y[P] - y[P-1])))``
-* trailing: ``q = min(15, floor(16 * (y[P-1] - L) / (y[P-1] - y[P])))``
+* leading: ``f = min(15, floor(16 * (H - y[P-1]) / (y[P] - y[P-1])))``
+* trailing: ``f = min(15, floor(16 * (y[P-1] - L) / (y[P-1] - y[P])))``
 
 The numerator never exceeds the denominator, and the denominator is at least 1.
 

@@ -3,9 +3,9 @@ Sebastopol-PSI memory map
 
 ``psi`` stores its records, its summary tree and its segment headers in nine
 single-port SRAM macros of the new IHP SG13G2 SRAM release. The record buffer
-and the index leaves were planned on 1,024x64 macros. That shape is withdrawn,
-so both are rebanked on pairs of 512x64 macros behind a bank multiplexer, at
-unchanged read latency. All nine macros are clocked by ``clk_smp``.
+and the index leaves are banked on pairs of 512x64 macros, because the 1,024x64
+shape is withdrawn. The record bank multiplexer sits in its own register stage
+inside the four-cycle read. All nine macros are clocked by ``clk_smp``.
 
 Every macro sits inside a wrapper (``psi_sram_512x64``, ``psi_sram_256x64`` or
 ``psi_sram_256x48``) whose macro instance is ``u_macro``. The wrapper ties the
@@ -76,8 +76,9 @@ sequence number ``s`` is stored in slot ``s[9:0]``:
 * address ``s[8:0]`` in both ``u_rb_lo_b`` (record bits 63:0) and ``u_rb_hi_b``
   (record bits 127:64)
 
-Both macros of the bank are written together in the write slot in which the
-record is accepted, and both are read together by a query. The record of
+An accepted record is held in a register and both macros of the bank are
+written together in the next write slot, two cycles after acceptance. Both are
+read together by a query. The record of
 sequence number ``0x12345`` is in slot ``0x345``, so it lies at address
 ``0x145`` (325) of ``u_rb_lo_1`` and ``u_rb_hi_1``. It is overwritten by the
 record of sequence number ``0x12745``.
@@ -111,7 +112,8 @@ stored in bank ``i[9]`` at address ``i[8:0]``:
 * leaves 0 to 511 in ``u_leaf_0`` at address ``i``
 * leaves 512 to 1,023 in ``u_leaf_1`` at address ``i - 512``
 
-The walk reads both banks at the same address and selects the bank in the walk
+The walk reads both banks at the same address. Each bank's read data loads its
+own node register, and the bank is selected after the registers in the walk
 loop. For example leaf 700 is at address 188 of ``u_leaf_1``.
 
 
@@ -138,7 +140,9 @@ Both upper levels share ``u_upper``.
      - ``128 + m`` (128 to 143)
 
 Addresses 144 to 255 are not used. Leaf 700 belongs to level-1 node 87
-(address 87) and level-2 node 10 (address 138).
+(address 87) and level-2 node 10 (address 138). The macro's read data loads the
+upper node register, beside the two leaf node registers and the register that
+holds the value of an open node.
 
 A leaf and a level-1 node that close together are written in the same write
 slot, because they are in different macros. A level-2 node that closes at the
@@ -159,8 +163,10 @@ same time is held pending until the next write slot with no level-1 write.
      - Tree walk
 
 The clear writes an empty word with the current epoch to every leaf and upper
-node. The two leaf banks are cleared in parallel, 512 write slots in all, and
-the 144 upper nodes are written in the first 144 of those slots.
+node, after every sample-domain reset and at every ``ARM``. The two leaf banks
+are cleared in parallel, 512 write slots in all, and the 144 upper nodes are
+written in the first 144 of those slots. The first cycle after the sample reset
+is a write slot, so the clear after reset starts at once.
 
 
 Segment headers
@@ -206,9 +212,9 @@ marker is enough. ``u_hdr_hi`` is written when the segment closes. A
 segment that is collecting records, the first record and count come from the
 running values in the segment table instead of ``u_hdr_hi``.
 
-What a read returns for the first record and count of a segment that a marker
-has opened while an earlier segment is still collecting records is not yet
-decided.
+For a later segment that a marker has opened while an earlier one is still
+collecting records, a read returns count 0 and the next sequence number, as the
+interface document, section Segment header, gives.
 
 
 Withdrawn 1,024x64 shape
@@ -228,5 +234,6 @@ from that copy:
 
 Synthesis, the flow and the memory wrappers point only at that copy, so an
 RTL or flow reference to the withdrawn shape fails the build at the first step
-that looks it up. The test that shows this failure has not yet been run. For
-the target that makes the copy, see the Makefile targets.
+that looks it up. A test case that refers to the withdrawn shape is kept for
+this check, and no run of it is recorded yet. For the target that makes the
+copy, see the Makefile targets.

@@ -3,13 +3,13 @@ Sebastopol-PSI specification
 
 ``psi`` is the pulse search and segment-memory indexer of the deep-memory
 oscilloscope acquisition ASIC. It takes the sample stream of one acquisition
-channel, finds the pulses that match up to eight programmable rules, writes a
-128-bit record for each qualified pulse to the memory controller and to an
+channel, finds the pulses that match up to ``RULES`` programmable rules, writes
+a 128-bit record for each qualified pulse to the memory controller and to an
 on-chip record buffer, and keeps a time-ordered summary tree of the records so
-that the host can read a zoomed pulse table without scanning memory. The block
-is closed in IHP SG13G2 at a 115 MHz sample clock with OpenROAD-flow-scripts.
-It contains about 31,000 standard cells and nine SRAM macros of the new SRAM
-release.
+that you can read a zoomed pulse table without scanning memory. The block is
+built in IHP SG13G2 at a 115 MHz sample clock with OpenROAD-flow-scripts. It is
+built with ``RULES`` = 4, which gives about 59,000 logic cells in the first
+synthesis, and it uses nine SRAM macros of the new SRAM release.
 
 What you see at the ports (formats, packets, registers, collisions and resets)
 is fixed by the document "Sebastopol-PSI interface", and this specification
@@ -17,33 +17,50 @@ does not repeat it. Where the two seem to differ, the interface document
 applies. The macros, their instances and their address mapping are given in
 "Sebastopol-PSI memory map".
 
-The block is implemented flat, as one level. At 31,000 cells and nine macros a
-flat run fits the machine, and a hardened rule slice would add port budgets,
-abstracts and antenna work between levels without a timing or runtime need.
-``psi`` itself is the partition that chip integration receives.
+The block is implemented flat, as one level. A flat run of about 50,000 logic
+cells (the flow's own netlist) and nine macros fits the machine, and a hardened
+rule slice would add port budgets, abstracts and antenna work between levels
+without a timing or runtime need. ``psi`` itself is the partition that chip
+integration receives.
 
 
 Units
 -----
 
-``RULES`` is the sizing parameter. Eight rules are planned, and four to twelve
-are accepted. The first synthesis sets ``RULES`` to the value whose cell count
-comes nearest 31,000, and the README states that value.
+``RULES`` sets the number of rule slices. The plan put the block at about
+31,000 cells with seven or eight rules. Four to twelve rules are accepted, and
+the value was to be the one whose cell count comes nearest 31,000.
+
+The first synthesis, recorded in "First synthesis and the choice of RULES",
+gave 59,199 logic cells at ``RULES`` = 4, about twice the plan. A slice came
+out at about 10,200 cells, three times its planned 3,100, and the other units
+together at about twice theirs. ``RULES`` = 4 is therefore the lowest accepted
+value, and it is the one used, because it comes nearest 31,000. No logic was
+removed to approach the plan. Meeting it would need a rework of the slice and
+of the larger units, which has not been made.
+
+The counts below are logic cells of the hierarchical synthesis at
+``RULES`` = 4, with buffers and ties counted apart. They come from the RTL at
+commit 76883d9, before the long paths were pipelined, so the units of today
+carry some more flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 24 8 40 8
+   :widths: 16 20 7 39 9 9
 
    * - Unit
      - Instance
      - Clock
      - Function
-     - Cells
+     - Planned
+     - First synthesis
    * - sample input
      - ``u_sample_in``
      - smp
-     - West input register, 44-bit clock count, segment marker, slot phase
+     - West input register, 44-bit clock count, segment marker, slot phase,
+       delayed copies of the word for the slices
      - 500
+     - 1,229
    * - rule slice
      - ``gen_rule[r].u_slice``
      - smp
@@ -51,60 +68,89 @@ comes nearest 31,000, and the README states that value.
        interpolation, peak, width, amplitude and interval tests, ``rule_hit``,
        two-entry pending queue, the rule's own registers
      - 3,100 each
+     - 10,170 each
    * - record builder
      - ``u_record_builder``
      - smp
      - Oldest-first arbiter, sequence number, four-entry record FIFO, east
        output stage
      - 1,700
+     - 1,851
    * - record buffer
      - ``u_record_buffer``
      - smp
-     - Four 512x64 macros, bank mux, read pipeline, SRAM input hold cells
+     - Four 512x64 macros, write hold register, bank mux, read pipeline
      - 860
+     - 969
    * - index builder
      - ``u_index_builder``
      - smp
      - Open leaf, level-1 and level-2 accumulators, node writes, clear, epoch
      - 1,100
+     - 2,537
    * - index memory
      - ``u_index_memory``
      - smp
      - Two 512x64 leaf banks, one 256x64 upper macro, node registers,
-       open-node bypass, hold cells
+       open-node match and select
      - 750
+     - 1,120
    * - segment table
      - ``u_segment_table``
      - smp
      - Two 256x48 header macros, open-segment accumulator, empty-segment
-       closing, hold cells
+       closing
      - 510
+     - 931
    * - query engine
      - ``u_query_engine``
      - smp
-     - Query decode, tree walk, record reads and checks, row formatting,
-       trailer, header reads
+     - Query decode, window conversion, tree walk, record reads and checks,
+       row formatting, trailer, header reads
      - 1,500
+     - 4,681
    * - control
      - ``u_control``
      - smp
      - Command decode, global registers, configuration bus, responses
      - 700
+     - 1,038
    * - host link
      - ``u_host_link``
-     - host
-     - Input skid, packet framer, two asynchronous FIFOs of 16 x 34 bits
+     - host, smp
+     - Port registers, packet framer, reset handshake, two asynchronous
+       FIFOs of 16 x 34 bits
      - 1,600
+     - 4,152
+   * - reset synchronizers
+     - ``u_rst_smp_sync``, ``u_rst_host_sync``
+     - both
+     -
+     -
+     - 12
+   * - Total
+     -
+     -
+     -
+     - 31,000
+     - 59,199
 
-The units outside the slices come to 9,220 cells, so the block is about
-9,220 + 3,100 x ``RULES`` cells: 34,020 at eight rules and 30,920 at seven.
-The pending queues are charged to the slice because two 108-bit entries for
-each rule are already 1,728 flops at eight rules, more than the builder's own
-budget. These figures are estimates until the first synthesis.
+The flow's own flat synthesis gives 50,324 logic cells at ``RULES`` = 4,
+because constants propagate across unit boundaries and equal registers merge.
+Sign-off checks the size against that netlist.
 
 
 Data flow and pipeline
 ----------------------
+
+Timestamps
+^^^^^^^^^^
+
+A crossing's timestamp ``{t, k, f}`` names the first sample past the level
+(clock count ``t``, sample ``k``), and the fraction ``f`` places the crossing in
+the interval before it. The end clock count of a pulse is therefore the clock count of the
+word that holds its trailing crossing. The record builder, the leaf index and
+the node spans all use this one key.
 
 Sample path and rule slices
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -116,8 +162,7 @@ slice carries its leading crossing and running peak between words. Width and
 interval saturate rather than wrap.
 
 The latency from the sample word to ``rule_hit`` is fixed at 10 cycles
-(``HIT_LATENCY`` in the package). The stages inside the slice may be split as
-the slice needs, provided the two ends stay where the table puts them.
+(``HIT_LATENCY`` in the package). Stage s of the slice loads at edge n + s.
 
 .. list-table::
    :header-rows: 1
@@ -129,23 +174,30 @@ the slice needs, provided the two ends stay where the table puts them.
      - The west input register samples ``smp_data``, ``smp_valid`` and
        ``smp_seg``. The word is given its clock count
    * - n + 1
-     - The slice registers the word at the end of the spine
-   * - n + 2 to n + 9
-     - Level compare, hysteresis prefix, crossing selection, interpolation,
-       measurements and window tests
+     - Stage 1: level compares and the hysteresis prefix over the 16 samples
+   * - n + 2
+     - Stage 2: crossing positions, the first two of each kind
+   * - n + 3 to n + 7
+     - Stages 3 to 7: peak chain and the four interpolators. The samples
+       around each crossing are selected in stages 3 and 4, and stages 6 and
+       7 each make two restoring division steps of the 4-bit fraction
+   * - n + 8
+     - Stage 8: pulse end, with width, interval, peak and flags
+   * - n + 9
+     - Stage 9: window tests, queue insert and drops
    * - n + 10
-     - The ``rule_hit`` register in the slice loads, and the pin is high for
-       the following cycle
+     - Stage 10: the ``rule_hit`` register loads, and the pin is high for the
+       following cycle
 
 The segment marker travels down the same stages as the word, so each pulse is
 tagged at its end with the segment of the word that holds its trailing
 crossing.
 
 Disabling a rule forces its qualifier idle at once, but the slice clock runs
-while anything is left in the slice. The slice clock gate closes only when the slice pipeline and its
-pending queue are both empty. Closing it earlier would freeze entries in the
-queue, and the oldest-first arbiter would then wait on a head that can never
-be popped, which stops every record.
+while anything is left in the slice. The slice clock gate closes only when the
+slice pipeline and its pending queue are both empty. Closing it earlier would
+freeze entries in the queue, and the oldest-first arbiter would then wait on a
+head that can never be popped, which stops every record.
 
 Records
 ^^^^^^^
@@ -153,10 +205,16 @@ Records
 All slices together can emit up to 2 x ``RULES`` qualified pulses in one cycle,
 while records leave at one in every two cycles at most (57.5 million records
 per second, 7.36 Gbit/s on the east port). The two-entry pending queue in each
-slice absorbs the bursts. The arbiter in the record builder takes the oldest
-pending pulse by end clock count, then the lower rule number, then queue order,
-so records leave in the order in which their pulses ended. The index relies on
-that order.
+slice absorbs the bursts. The arbiter takes the oldest pending pulse by end
+clock count, then the lower rule number, then queue order, which is sample
+order. Records therefore leave in the order in which their pulses ended, and
+the index relies on that order. Every insert carries an arrival tag, and the
+arbiter compares the tags.
+
+The builder decides each queue pop one cycle ahead, into a register, and takes
+the popped head into a pick register. It accepts at most one record in each
+write slot. The drop counters add the drops of the previous cycle, so no
+counter is on the insert path.
 
 The record holds the trailing timestamp (``end_time``) and not the leading one.
 The query's end-time check then uses the stored value directly. A width
@@ -164,10 +222,10 @@ saturates at 2^24 sixteenths, which is 65,536 clocks, so an end time
 reconstructed from a leading time and a saturated width would fall outside the
 leaf for every longer pulse.
 
-The east output stage is a two-entry skid buffer with a 2:1 multiplexer in
-front of the pins. Both entries and the multiplexer select are registers, so
-``rec_data`` and ``rec_valid`` leave from registers through one multiplexer,
-and ``rec_ready`` loads only the register at the port.
+The east output stage has two buffer places that feed two output registers,
+read alternately. ``rec_data`` and ``rec_valid`` leave from registers through
+one 2:1 multiplexer, and only the read select and the two output valid bits
+see ``rec_ready``.
 
 Memory slots
 ^^^^^^^^^^^^
@@ -182,24 +240,57 @@ read therefore never waits for a write, and a read issued after a write to the
 same address returns the new data.
 
 A record can close a leaf, a level-1 node and a level-2 node at once. The leaf
-goes to a leaf bank and the level-1 node to the upper macro in the record's
-own write slot. The level-2 node is also in the upper macro, so it is held
-pending and written in the next write slot that has no level-1 write, while
-records are still accepted. Only a second level-2 close, while one is still
-pending, stops record acceptance for one write slot. Each record closes at
-most one node of each level, so one pending level-2 register and this stall
-are enough.
+goes to a leaf bank and the level-1 node to the upper macro in the same write
+slot. The level-2 node is also in the upper macro, so it is held pending and
+written in the next write slot that has no level-1 write, while records are
+still accepted. Only a second level-2 close, while one is still pending, stops
+record acceptance for one write slot. Each record closes at most one node of
+each level, so one pending level-2 register and this stall are enough.
 
 A record of a later segment is also held while earlier empty segments are
 being closed, at one header in each write slot.
+
+Query
+^^^^^
+
+The 52-bit window is converted once for each query, over two setup cycles,
+into leaf-index bounds. The arm count is subtracted from one bound in each
+cycle, and the difference is shifted by ``B`` in the next. The walk loop then
+compares 10-bit node indices against those bounds instead of 52-bit spans.
+
+The walk reads one node in every two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Event
+   * - read edge
+     - The leaf banks and the upper macro latch the node address
+   * - write edge
+     - Each macro's read data loads its own 64-bit node register (leaf 0,
+       leaf 1, upper) with no logic in front. A fourth register loads the
+       index builder's value of the node when the node is still open
+   * - next read edge
+     - The bank, level and open select, the bounds compare and the choice of
+       the next address reach the macro address pins, which latch them
+
+The select follows the four registers inside the walk loop. The per-unit timing
+analysis at commit d0b7a97 gives about 1.7 ns of logic from a node register to
+the macro pins. A node that is still open in the index builder (the open leaf,
+level-1 or level-2 node, or a level-2 node whose write is pending) is read from
+the fourth register.
+
+The trailer's walk cycles and record-read latency come from counters in the
+query engine, not from fixed figures. A walk step that waits for room in the
+response path adds neither walk cycles nor latency.
 
 Record read
 ^^^^^^^^^^^
 
 A pulse-table read of a record takes exactly four cycles from the load of the
-read address to the load of the record register. The firmware's query timing
-fixes this figure, so the bank multiplexer that the rebanking adds must fit in
-the existing stages.
+read address to the load of the record register.
 
 .. list-table::
    :header-rows: 1
@@ -211,50 +302,20 @@ the existing stages.
      - The query engine loads the read address (sequence bits 9:0) and checks
        that the record is among the last 1,024 accepted
    * - 1 (read edge)
-     - Both macros of the bank latch the address. The sequence check is
-       repeated at this edge
+     - Both macros of the bank latch the address, and the sequence check is
+       repeated
    * - 2
-     - The DOUT registers in the macro channels load (access 6.4 to 6.6 ns at
-       the slow corner)
+     - The DOUT registers in the macro channels load with no logic in front
+       (access 6.4 to 6.6 ns at the slow corner)
    * - 3
-     - The bank-mux output registers in the channels load
+     - The bank-mux registers in the channels load. The record's end clock
+       count less the arm count is computed beside them for the span check
    * - 4
-     - The record register at the query engine loads. Its end clock count is
-       then checked against the leaf's span
+     - The record register at the query engine loads, with the result of the
+       span check
 
-The repeated check covers a record accepted at edge 0 itself. That record is
-written into the same slot at edge 0, before the macro latches the address at
-edge 1, and its end time can still lie in the span of a long leaf, so the
-check at issue and the end-time check would both pass on the wrong record.
-
-Tree walk
-^^^^^^^^^
-
-The walk reads one node in every two cycles.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Edge
-     - Event
-   * - read edge
-     - The leaf banks and the upper macro latch the node address. The
-       open-node select is registered
-   * - write edge
-     - The node registers load the macros' DOUT, or the index builder's
-       accumulator when the select is set
-   * - next read edge
-     - Bank select, the 52-bit window compare of the node span against the
-       query window and the choice of the next address reach the macro
-       address pins, which latch them
-
-The path from the node register through bank select and compare to the next
-address closes in one cycle. A node that is still open in the index builder
-(the open leaf, level-1 or level-2 node, or a level-2 node whose write is
-pending) is read from the accumulator. Its select is registered at the read
-edge, so the 2:1 multiplexer sits on the DOUT-to-register path and stays out of
-the walk loop.
+The record buffer holds an accepted record in a register and writes it in the
+next write slot, two cycles after acceptance.
 
 Index clear
 ^^^^^^^^^^^
@@ -263,10 +324,25 @@ After every sample-domain reset and at every ``ARM`` the index builder writes
 all 1,024 leaves and 144 upper nodes as empty. The two leaf banks are written
 in parallel, so the leaves take 512 write slots and the upper nodes fit into the
 same slots. The clear lasts 1,024 cycles (8.9 us), during which the index is
-inactive and ``ARM`` and ``QUERY`` wait. The clear after reset is needed because
-the epoch register restarts at its reset value while the macros keep their
-contents, so the nodes of the previous acquisition would otherwise read as
-valid.
+inactive and ``ARM`` and ``QUERY`` wait. ``A`` is the clock count of the cycle
+after the last clear write. The clear after reset is needed because the epoch
+register restarts at its reset value while the macros keep their contents, so
+the nodes of the previous acquisition would otherwise read as valid.
+
+Host link
+^^^^^^^^^
+
+``hin_data`` and ``hin_valid`` go straight into capture flops with no logic in
+front. An earlier multiplexer in front of the port flop made the simulation of
+the RTL take the word of the previous edge, so any port logic must follow the
+capture flops.
+
+Either reset closes the link through a handshake of levels, each crossing
+through ``psi_sync``. The other side stops transfers, a word already offered
+on ``hout_*`` completes, and each half of each FIFO then clears on its own
+clock. Every level resets to the value that keeps the other side closed.
+Command words still held ahead of a full command FIFO at a sample reset are
+discarded, and their command is answered with ``ERROR`` code 1.
 
 
 Memories
@@ -300,8 +376,7 @@ Memories
 The 1,024x64 shape of the earlier release is withdrawn. The build removes it
 from a run-time copy of the platform, so any reference to it fails. Each macro
 is behind a wrapper (``psi_sram_512x64``, ``psi_sram_256x64``,
-``psi_sram_256x48``) that ties the BIST inputs low and ``A_DLY`` high. The
-memory map document gives the data mapping and the instance of every macro.
+``psi_sram_256x48``) that ties the BIST inputs low and ``A_DLY`` high.
 
 
 Clocks, resets and modes
@@ -357,21 +432,18 @@ outcome of each reset alone is given in the interface document, section
 Resets. Inside the block it is implemented as follows.
 
 * The sample reset clears every sample-domain register. The host link learns
-  of it through a synchronizer, completes a started response packet with abort
+  of it through the handshake, completes a started response packet with abort
   words and sends the ``ERROR`` packets for outstanding commands.
-* The host reset clears the framer and, as described below, both crossing
-  FIFOs. The sample domain sees it as a level through a synchronizer, flushes a
-  query in flight and discards its rows.
-* Neither reset clears a register in the other domain asynchronously. Each half
-  of a crossing FIFO learns of the other side's reset through a synchronizer,
-  stops transfers, lets a word already offered on ``hout_*`` complete, and
-  clears its own half on its own clock. ``hin_ready`` reopens only when both
-  halves of each FIFO have cleared. The abort words and ``ERROR`` packets that
-  follow a sample reset are produced by the host framer itself.
+* The host reset clears the framer and its halves of the crossing FIFOs. The
+  sample domain learns of it through the handshake, clears its halves, flushes
+  a query in flight and discards its rows.
+* Neither reset clears a register in the other domain asynchronously.
+  ``hin_ready`` reopens only when both halves of each FIFO have cleared. The
+  abort words and ``ERROR`` packets that follow a sample reset are produced by
+  the host framer itself.
 
-The FIFO halves release through their own synchronizers, which ``scan_mode``
-bypasses as well. The only signals that cross between the domains are the FIFO
-pointers (Gray coded) and these reset requests, all through ``psi_sync``.
+The only signals that cross between the domains are the FIFO pointers (Gray
+coded) and the handshake levels, all through ``psi_sync``.
 
 
 Floorplan
@@ -380,43 +452,31 @@ Floorplan
 Outline
 ^^^^^^^
 
-The core is a rectangle of about 4:3 with a utilization of 53% at the
+The die is about 4:3, and the core is sized for 53% utilization at the
 floorplan, counting standard cells after scan insertion and macros, as the
-sign-off utilization figure does.
+sign-off utilization figure does. The macros take 1,135,495 um2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
-   * - Item
-     - Each (um)
-     - Count
-     - Area (um2)
-   * - 512x64 macro
-     - 784.48 x 191.34
-     - 6
-     - 900,614
-   * - 256x64 macro
-     - 784.48 x 118.78
-     - 1
-     - 93,181
-   * - 256x48 macro
-     - 596.48 x 118.78
-     - 2
-     - 141,700
-   * - Standard cells after scan (first estimate)
-     -
-     -
-     - 733,000
-   * - Total
-     -
-     -
-     - 1,868,495
+   * - Floorplan
+     - Core (um)
+     - Die (um)
+     - Utilization
+   * - First floorplan at ``RULES`` = 4, before the long paths were pipelined
+       (977,178 um2 of cells)
+     - 2,323.20 x 1,716.12
+     - 2,338.56 x 1,753.92
+     - 53.0%
+   * - Flow settings after the pipelining (1,042,679 um2 of cells at the
+       floorplan)
+     - 2,371.20 x 1,750.14
+     - 2,386.56 x 1,787.94
+     - 52.5%
 
-At 53% the core must be 1,868,495 / 0.53 = 3,525,000 um2, and a 4:3 rectangle
-of that area is 2,168 x 1,626 um. The core is set to 2,160 x 1,620 um, which
-gives 53.4%. The first synthesis fixes the cell area, and the core is scaled
-again from it.
+The plan's first estimate (2,160 x 1,620 um) assumed 31,000 cells and was
+replaced by these figures.
 
 Macro column
 ^^^^^^^^^^^^
@@ -426,17 +486,21 @@ Metal5 runs horizontally and TopMetal1 vertically, so no signal can cross a
 macro strip from north to south. The macros are therefore placed in facing
 pairs, and the logic that serves a pair sits in the channel between them.
 
-* Facing macros (pin edge to pin edge) stand 90 um apart. That is a 10 um
-  keep-out at each pin edge and 70 um (18 rows) of standard cells.
-* Back-to-back macros stand 20 um apart.
+* Facing macros (pin edge to pin edge) stand at least 90 um apart. That is a
+  10 um keep-out at each pin edge and 70 um (18 rows) of standard cells.
+* Back-to-back macros stand at least 20 um apart.
 * All remaining macro edges that face rows have a 40 um halo. An edge on the
   core boundary needs none.
+* Each macro top is moved down onto a grid 0.8 um above a multiple of 6.9 um,
+  where its pins line up with the channel rows, so the channels come out at
+  91 to 92 um and the back-to-back gap at 22.56 um.
 
 The record buffer is paired by data half. Channel A holds both banks of bits
 63:0 and channel B both banks of bits 127:64, so the bank multiplexer is local
 to its channel and only the 64 multiplexer outputs leave it, through the
-channel's west mouth. The leaf banks face channel L. The east column stacks,
-from the north edge:
+channel's west mouth. The leaf banks face channel L. Soft placement blockages
+keep the west mouth of each channel free for its wires (60 um outside the halo,
+40 um inside). The east column reads, from the north edge:
 
 .. list-table::
    :header-rows: 1
@@ -447,53 +511,44 @@ from the north edge:
      - Notes
    * - ``u_rb_lo_0``
      - 191.34
-     - R0, pins south
+     - R0, pins south, top on the core edge
    * - channel A
-     - 90
-     - DOUT and bank-mux registers and hold cells of bits 63:0
+     - 90.94
+     - DOUT and bank-mux registers of bits 63:0
    * - ``u_rb_lo_1``
      - 191.34
      - MX, pins north
    * - gap
-     - 20
+     - 22.56
      - back to back
    * - ``u_rb_hi_0``
      - 191.34
      - R0, pins south
    * - channel B
-     - 90
+     - 91.56
      - The same for bits 127:64
    * - ``u_rb_hi_1``
      - 191.34
      - MX, pins north
-   * - gap and east output stage
-     - 20 + 162
-     - Output stage and the 130 ``rec_*`` pins
+   * - east output stage
+     - 305.46
+     - Output stage and the 130 ``rec_*`` pins between the two halos
    * - ``u_leaf_0``
      - 191.34
      - R0, pins south
    * - channel L
-     - 90
+     - 91.58
      - Node registers of the leaf banks
    * - ``u_leaf_1``
      - 191.34
-     - MX, pins north
+     - MX, pins north, bottom on the core edge
 
-Six macros (1,148.04 um), three channels (270 um) and two 20 um gaps (40 um)
-make 1,458.04 um. The remaining 161.96 um of the 1,620 um core height widens the
-second gap into a band of 182 um for the east output stage. After the two 40 um
-halos the band has 102 um of rows over the 784 um width, about 80,000 um2, and
-the skid buffer needs about 18,000 um2 of it (260 scan flops of 68.9 um2). The
-130 ``rec_*`` pins on two horizontal layers at every second track (0.84 um)
-need about 55 um of edge, well inside the band.
-
-Each record channel holds 192 flops (two DOUT registers of 64 bits and one
-bank-mux register), about 13,200 um2 against 54,900 um2 of rows, so it fills to
-about 24% before the hold cells are added.
-
-The column with its west halo is 824.5 um wide, which leaves a west region of
-1,335.5 x 1,620 um. If the core from the first synthesis is too short for the
-column, the leaf pair moves to the north edge beside the record buffer.
+The heights are those of the flow settings after the pipelining. The output
+stage takes what the 1,750.14 um core height leaves, and the floorplan stops
+with an error if fewer than 40 um of rows remain outside the halos. The
+``rec_*`` pins must not lean on the record buffer. Pins at the top of a taller
+gap drew the record FIFO into channel B, whose west mouth then overflowed in
+global routing.
 
 Placement
 ^^^^^^^^^
@@ -501,34 +556,26 @@ Placement
 ::
 
    north edge:  hin_*, hout_*, clk_host, rst_host_n (west of the headers)
-   west edge:   smp_*, clk_smp, rst_smp_n (along the spine)
+   west edge:   smp_*, clk_smp, rst_smp_n (whole edge)
    east edge:   rec_* (at the output stage)
+   south edge:  rule_hit, scan ports (west of u_upper)
 
-   +----------------------------------+-----------------------------+
-   | host link   u_hdr_lo (R0)        | u_rb_lo_0 (R0)              |
-   | control     channel H            | channel A (bits 63:0)       |
-   |             u_hdr_hi (MX)        | u_rb_lo_1 (MX)              |
-   | s   rule slice 0                 | u_rb_hi_0 (R0)              |
-   | p   rule slice 1                 | channel B (bits 127:64)     |
-   | i   ...                          | u_rb_hi_1 (MX)              |
-   | n   rule slice RULES-1           | east output stage           |
-   | e   record builder               | u_leaf_0 (R0)               |
-   |     query engine, index builder  | channel L (leaf nodes)      |
-   |             u_upper (MX)         | u_leaf_1 (MX)               |
-   +----------------------------------+-----------------------------+
+   +------------------------------------------+---------------------------+
+   | host link     u_hdr_lo (R0)              | u_rb_lo_0 (R0)            |
+   | control       channel H                  | channel A (bits 63:0)     |
+   |               u_hdr_hi (MX)              | u_rb_lo_1 (MX)            |
+   | s  rule slice 0                          | u_rb_hi_0 (R0)            |
+   | p  rule slice 1                          | channel B (bits 127:64)   |
+   | i  ...                                   | u_rb_hi_1 (MX)            |
+   | n  rule slice RULES-1                    | east output stage         |
+   | e  record builder, index builder         | u_leaf_0 (R0)             |
+   |    query engine                          | channel L (leaf nodes)    |
+   |                          u_upper (MX)    | u_leaf_1 (MX)             |
+   +------------------------------------------+---------------------------+
 
-   south edge:  rule_hit (under the slices), scan ports
-
-The rule slices are bands across the west two thirds, with the sample spine
-along the west edge so that the word reaches every band in one cycle. The
-``rule_hit`` pins are on the south edge below the slices. The segment header
-pair faces channel H near the north edge. The upper macro lies on the south
-edge with its pins facing north, next to the west mouth of channel L, where
-the walk logic sits.
-
-The west region less the header pair and the upper macro with their halos
-offers about 1,780,000 um2 of rows. With the channels and the output band the
-rows total about 2,060,000 um2, so the standard cells fill them to about 36%.
+The header pair is centred on the north edge of the logic west of the record
+buffer. The upper macro lies on the south edge just west of the leaf pair, with
+its pins facing north towards the walk logic at the west mouth of channel L.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +597,7 @@ rows total about 2,060,000 um2, so the standard cells fill them to about 36%.
      - ``rule_hit``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - ``RULES`` + 18
 
-Signals are routed on Metal1 to Metal5. TopMetal2 belongs to the chip.
+Signals are routed on Metal2 to Metal5. TopMetal2 belongs to the chip.
 
 
 Timing budgets
@@ -578,7 +625,7 @@ requirements give to the outside.
      - 8.70 ns
      - 5.65 ns
      - 2.80 ns
-     - Skid register to pin, pin to ``rec_ready`` register
+     - Output register to pin, pin to the ``rec_ready`` registers
    * - North, ``hin_*``, ``hout_*``
      - 10.0 ns
      - 4.35 ns
@@ -588,7 +635,7 @@ requirements give to the outside.
      - 8.70 ns
      - 3.50 ns
      - 4.95 ns
-     - Slice register to pin, about 1.5 mm
+     - Slice register to pin
    * - Scan ports in shift
      - 40 ns
      - 20 ns (50%)
@@ -601,43 +648,21 @@ requirements give to the outside.
      -
 
 For example, the east port leaves 8.70 - 0.25 - 5.65 = 2.80 ns, and the
-clock insertion delay to the skid registers is part of that figure. That is why
-the east output stage sits in the band next to its pins. The minimum input
+clock insertion delay to the output registers is part of that figure. That is
+why the east output stage sits in the band next to its pins. The minimum input
 delay is 0 ns on every port. Port drivers are ``sg13g2_buf_4`` and loads are
 20 fF.
 
 Inside the block a register-to-register path gets 8.70 - 0.25 = 8.45 ns in the
-sample domain and 9.70 ns in the host domain.
+sample domain and 9.70 ns in the host domain. The macro access (6.9 ns with 5%
+derating, from the kit's Liberty model of the 512x64 macro at
+slow_1p08V_125C) leaves about 1.15 ns for wire and setup, so every DOUT pin
+drives one register in the channel next to it, with no gate in front. The DOUT
+pins drive at most 64 fF.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 40 18
-
-   * - Path
-     - Budget
-     - Estimate
-     - Margin
-   * - Macro access to DOUT register
-     - 8.45 ns
-     - 6.9 ns access with 5% derating, 0.4 ns wire and setup
-     - 1.15 ns
-   * - Macro access through open-node bypass to node register
-     - 8.45 ns
-     - As above, plus a 2:1 multiplexer (0.3 ns)
-     - 0.85 ns
-   * - Walk loop, node register to macro address
-     - 8.45 ns
-     - 0.5 clock to Q, 0.8 select, 1.5 compare, 1.2 next address, 0.8 wire
-     - 3.65 ns before derating and skew
-   * - Sample register to slice compare and hysteresis
-     - 8.45 ns
-     - 1.2 spine, 0.8 compare, 1.2 prefix
-     - 5.25 ns
-
-The access figures come from the kit's Liberty model of the 512x64 macro at
-slow_1p08V_125C. The other figures are planning estimates and are checked at the
-first placement. The DOUT pins drive at most 64 fF, so the DOUT registers must
-sit in the channel next to the pins.
+Timing closure is not yet met. Placement showed long paths in the slices, the
+builder, the index and the query engine, and the pipelining described above
+was made for them. The figures of each run belong to its run record.
 
 SRAM input hold
 ^^^^^^^^^^^^^^^
@@ -645,18 +670,31 @@ SRAM input hold
 Hold on the macro inputs binds at the slow corner, not the fast one. At slow
 the 512x64 macro needs 1.05 ns of hold on ``A_DIN`` and ``A_BM`` and 0.85 ns on
 ``A_ADDR``, against a derated clock-to-Q of 0.26 to 0.45 ns for a scan flop.
-The shortest launch then needs 1.05 + 0.05 - 0.26 = 0.84 ns of added delay on
-the data and mask nets and 0.64 ns on the address nets. About 420 nets are
-affected. Two repairs are possible:
 
-* about 450 delay cells (``sg13g2_dlygate4sd3_1``, 0.54 to 0.71 ns each at
-  slow) on the SRAM input nets, with rows kept free for them at the pin edges
-* macro clocks that arrive early by a designed offset of at least 0.84 ns.
-  The offset is added to the DOUT margin (1.15 ns) and taken from the paths
-  into the macro, which leaves the walk loop 7.61 ns instead of 8.45 ns
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
 
-The choice is decided at the first placement. Either way, hold is repaired at
-both the slow and the fast corner.
+   * - Corner
+     - Failing SRAM input pins
+     - Worst hold slack
+     - Clocks
+   * - slow_1p08V_125C
+     - 325
+     - -0.58 ns
+     - ideal
+   * - fast_1p32V_m40C
+     - 331
+     - -0.24 ns
+     - ideal
+
+The figures come from the first placement, made with ideal clocks at
+``RULES`` = 8 before ``RULES`` was set. Two repairs are possible: delay cells
+(``sg13g2_dlygate4sd3_1``, 0.54 to 0.71 ns each at slow) on the SRAM input
+nets with rows kept free for them at the pin edges, or macro clocks that arrive
+early by a designed offset, which is taken from the paths into the macros. The
+choice is still open. Either way, hold must be repaired at both corners, and
+placed-and-routed hold has not yet been run.
 
 
 Test, clock gating and power
@@ -668,10 +706,11 @@ clock and no lockup latch is needed. No chain ends on the first stage of a
 synchronizer. ``scan_en`` drives the test enable of every clock gate, and
 ``scan_mode`` bypasses the reset synchronizers.
 
-Clock gates are ``sg13g2_slgcp_1`` inside ``psi_clock_gate``. They sit on the
-configuration banks, the pending queues, the record FIFO, the index
-accumulators, the query engine, and on each rule slice while its rule is
-disabled and drained.
+Clock gates are ``sg13g2_slgcp_1`` inside ``psi_clock_gate``. They sit on most
+wide register groups (configuration banks, pending queues, the record FIFO, the
+record buffer's hold, DOUT and bank-mux registers, the index accumulators and
+node registers, the query engine's registers, the host FIFOs), and on each rule
+slice while its rule is disabled and drained.
 
 The power grid uses the Metal1 rails, horizontal Metal5 straps and vertical
 TopMetal1 straps. Metal5 stripes run over each macro to reach its Metal4
@@ -690,7 +729,23 @@ technology's DC limits from the IR report.
 Status
 ------
 
-No synthesis, placement or testbench run has been made for this
-specification yet. Cell counts, the standard cell area and the path estimates
-are planning estimates. The macro figures come from the kit's Liberty and LEF
-views of the SRAM macros.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - State
+   * - RTL
+     - Complete, ``RULES`` = 4
+   * - Testbench
+     - All 12 runs pass at commit d0b7a97. See "Sebastopol-PSI design
+       review" for coverage and the mutants that survive
+   * - Synthesis
+     - First synthesis made at commit 76883d9 (59,199 logic cells in the
+       hierarchical count, 50,324 in the flow's netlist)
+   * - Floorplan and placement
+     - Made. Timing closure is not yet met
+   * - Clock tree, routing, placed-and-routed hold
+     - Not yet run
+   * - IR drop, DRC, LVS
+     - Not yet run
