@@ -1,0 +1,143 @@
+# psi build
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+FLOW_WORK := $(BUILD)/flow
+STAMPS := $(FLOW_WORK)/stamps
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/psi/base
+CONFIG := $(ROOT)/flow/config.mk
+SCRIPTS := flow/scripts
+
+ifeq ($(FLOW_HOME),)
+  $(error FLOW_HOME is not set)
+endif
+
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(FLOW_WORK)
+
+# The stages call ORFS in turn and must never overlap
+.NOTPARALLEL:
+
+.PHONY: all ci picture platform synth floorplan place cts route final check check-withdrawn check-floorplan clean FORCE
+all: final check
+
+# Stage inputs
+KIT_FILES := $(shell find $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram -type f 2>/dev/null | sort)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FILES := flow/sdc/psi_func.sdc flow/sdc/psi_shift.sdc
+
+PLATFORM_INPUTS := $(SCRIPTS)/make_platform.sh $(KIT_FILES)
+WITHDRAWN_INPUTS := $(STAMPS)/platform.sum tests/check_withdrawn.sh tests/cases/psi_sram_1024x64_withdrawn.sv \
+                    rtl/psi_sram_512x64.sv
+SYNTH_INPUTS := $(STAMPS)/platform.sum flow/config.mk design.json $(RTL_FILES) $(SDC_FILES)
+FLOORPLAN_INPUTS := $(STAMPS)/synth.sum $(addprefix $(SCRIPTS)/,post_floorplan.tcl scan_replace.tcl floorplan.tcl \
+                    pins.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl)
+PLACE_INPUTS := $(STAMPS)/floorplan.sum $(SCRIPTS)/post_global_place.tcl $(SCRIPTS)/scan_stitch.tcl \
+                $(SCRIPTS)/place_repair.tcl
+CTS_INPUTS := $(STAMPS)/place.sum $(SCRIPTS)/post_cts.tcl
+ROUTE_INPUTS := $(STAMPS)/cts.sum $(SCRIPTS)/pre_global_route.tcl
+FINAL_INPUTS := $(STAMPS)/route.sum
+
+# Hash a stage's inputs into its .sum file, which is rewritten only when the hash changes.
+# A stage's .done file keeps the hash that it was built from, and a .sum that matches it
+# again takes its date, so make redoes a stage for changed content and never for a date.
+# Variables set on the command line count as an input of every stage.
+define input_hash
+$(shell mkdir -p $(STAMPS) && cd $(ROOT) && \
+  hash=$$({ echo '$(MAKEOVERRIDES)'; for file in $(2); do \
+    if [ -f "$$file" ]; then sha256sum "$$file"; else echo "missing $$file"; fi; done; } | sha256sum | cut -d' ' -f1) && \
+  sum=$(STAMPS)/$(1).sum && done=$(STAMPS)/$(1).done && \
+  if [ "$$hash" != "$$(cat $$sum 2>/dev/null)" ]; then echo "$$hash" > $$sum; fi && \
+  if [ "$$hash" = "$$(cat $$done 2>/dev/null)" ]; then touch -r $$done $$sum; fi)
+endef
+
+# Evaluate in chain order, since each stage hashes the .sum of the one before
+$(call input_hash,platform,$(PLATFORM_INPUTS))
+$(call input_hash,withdrawn,$(WITHDRAWN_INPUTS))
+$(call input_hash,synth,$(SYNTH_INPUTS))
+$(call input_hash,floorplan,$(FLOORPLAN_INPUTS))
+$(call input_hash,place,$(PLACE_INPUTS))
+$(call input_hash,cts,$(CTS_INPUTS))
+$(call input_hash,route,$(ROUTE_INPUTS))
+$(call input_hash,final,$(FINAL_INPUTS))
+
+# Redo a stage whose database has gone missing
+missing = $(if $(wildcard $(1)),,FORCE)
+
+# Run-time platform without the withdrawn SRAM shape
+platform: $(STAMPS)/platform.done
+$(STAMPS)/platform.done: $(STAMPS)/platform.sum $(call missing,$(BUILD)/platform/ihp-sg13g2/lef/sg13g2_tech.lef)
+	$(SCRIPTS)/make_platform.sh $(BUILD)/platform
+	cp $< $@
+
+# A reference to the withdrawn shape must fail synthesis and linking
+check-withdrawn: $(STAMPS)/withdrawn.done
+$(STAMPS)/withdrawn.done: $(STAMPS)/withdrawn.sum $(STAMPS)/platform.done
+	tests/check_withdrawn.sh $(BUILD)/platform $(BUILD)/tests/withdrawn
+	cp $< $@
+
+# Synthesis
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum $(STAMPS)/platform.done $(call missing,$(RESULTS)/1_synth.odb) | $(STAMPS)/withdrawn.done
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+# Floorplan, scan flops, macros, pins and power grid
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done $(call missing,$(RESULTS)/2_floorplan.odb)
+	$(ORFS) do-floorplan
+	cp $< $@
+
+# Global placement, scan stitching, repair and detailed placement
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done $(call missing,$(RESULTS)/3_place.odb)
+	$(ORFS) do-place
+	cd $(ROOT) && RESULTS_DIR=$(RESULTS) PSI_ROOT=$(ROOT) FLOW_SCAN_FREE=1 \
+	  openroad -no_init -no_splash -threads 4 -exit $(SCRIPTS)/place_repair.tcl > $(FLOW_WORK)/logs/place_repair.log 2>&1; \
+	  status=$$?; grep "place_repair\|worst slack\|tns" $(FLOW_WORK)/logs/place_repair.log; exit $$status
+	grep -q "place_repair: done" $(FLOW_WORK)/logs/place_repair.log
+	cp $< $@
+
+# Clock tree and repair against the built tree
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done $(call missing,$(RESULTS)/4_cts.odb)
+	$(ORFS) do-cts
+	cp $< $@
+
+# Global and detailed routing
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done $(call missing,$(RESULTS)/5_route.odb)
+	$(ORFS) do-route
+	cp $< $@
+
+# Fill, final reports and GDS
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done $(call missing,$(RESULTS)/6_final.gds)
+	$(ORFS) do-finish do-gds
+	cp $< $@
+
+# Floorplan and scan targets on the placed database. The wrong settings case must fail.
+check: check-withdrawn check-floorplan
+check-floorplan: $(STAMPS)/place.done
+	tests/check_floorplan.py --odb $(RESULTS)/3_place.odb --config $(CONFIG)
+	@echo "check-floorplan: the wrong settings case must fail"
+	@if tests/check_floorplan.py --odb $(RESULTS)/3_place.odb --config tests/cases/floorplan_wrong_settings.mk; then \
+	  echo "check-floorplan: FAIL, the wrong settings case passed"; exit 1; \
+	else \
+	  echo "check-floorplan: the wrong settings case failed, as it must"; \
+	fi
+
+# Layout picture of the placed block for the README
+picture: $(STAMPS)/place.done
+	mkdir -p $(BUILD)/picture
+	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_SHAPES=$(BUILD)/picture/shapes.txt \
+	  openroad -no_init -no_splash -exit $(SCRIPTS)/layout_shapes.tcl > $(BUILD)/picture/shapes.log 2>&1
+	klayout -zz -r $(SCRIPTS)/layout_picture.py -rd shapes=$(BUILD)/picture/shapes.txt -rd out=runs/psi_place.png -rd width=900
+
+# Integration checks: function, model, flow through placement, floorplan and early sign-off
+ci:
+	tests/ci.sh
+
+clean:
+	rm -rf $(FLOW_WORK) $(BUILD)/platform $(BUILD)/tests
+
+FORCE:

@@ -1,0 +1,11 @@
+# Clock tree hook
+
+# Read the constraints again so that port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PSI_SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup and hold against the propagated clocks
+repair_timing_helper
+detailed_placement
+check_placement -verbose
