@@ -37,6 +37,8 @@ module psi_sample_in (
 
   logic                word_seg;
   logic                count_started;
+  logic                word_carry;
+  logic                spine_carry;
   logic                marker_prior;
   logic [127:0]        data_stage [1:INTERPOLATE_STAGE];
   logic [INTERPOLATE_STAGE:1] valid_stage;
@@ -59,19 +61,22 @@ module psi_sample_in (
   end
 
   // Count clocks and toggle the slot phase
-  // Both counts add in two halves, so the upper carry is a plain AND of the
-  // lower half.
+  // Both counts add in two halves. The upper half takes a carry registered one
+  // edge ahead, when the lower half is one short of all ones, which keeps the
+  // 22-bit AND out of the upper adder's path.
   // The first edge out of reset loads the first word, which must get count 0,
   // so the count holds for that one edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_started <= 1'b0;
       word_count    <= '0;
+      word_carry    <= 1'b0;
       write_slot    <= 1'b1;
     end else begin
       count_started <= 1'b1;
       write_slot    <= ~write_slot;
-      word_count    <= {word_count[43:22] + 22'(count_started & (&word_count[21:0])),
+      word_carry    <= count_started & (word_count[21:0] == 22'h3FFFFE);
+      word_count    <= {word_count[43:22] + 22'(word_carry),
                         word_count[21:0] + 22'(count_started)};
     end
   end
@@ -139,10 +144,12 @@ module psi_sample_in (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spine_count   <= 44'd0 - 44'(QUEUE_STAGE);
+      spine_carry   <= 1'b0;
       marker_stage  <= '0;
       spine_segment <= '0;
     end else begin
-      spine_count   <= {spine_count[43:22] + 22'(count_started & (&spine_count[21:0])),
+      spine_carry   <= count_started & (spine_count[21:0] == 22'h3FFFFE);
+      spine_count   <= {spine_count[43:22] + 22'(spine_carry),
                         spine_count[21:0] + 22'(count_started)};
       marker_stage  <= {marker_stage[QUEUE_STAGE-2:1], marker_valid};
       if (marker_stage[QUEUE_STAGE-1]) begin
