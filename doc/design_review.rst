@@ -144,9 +144,9 @@ the crossings check have not yet been run.
      - About 450 delay cells with rows at the pin edges, or macro clocks early
        by a designed offset. Hold is repaired at both corners.
      - placed-and-routed hold
-     - Not yet run. The first placement (RULES = 8, ideal clocks) has 325
-       failing SRAM input pins at slow (worst -0.58 ns) and 331 at fast
-       (worst -0.24 ns). The repair is still open
+     - Not yet run. At the first placement of RULES = 4 (ideal clocks) 347
+       SRAM input pins fail hold at slow (worst -0.645 ns) and 345 at fast
+       (worst -0.265 ns). The early macro clock is chosen and not yet built
    * - C1
      - Disabling a rule stopped the clock of its pending queue with records
        in it. The oldest-first arbiter then waited on a head that could not be

@@ -689,12 +689,17 @@ the 512x64 macro needs 1.05 ns of hold on ``A_DIN`` and ``A_BM`` and 0.85 ns on
      - ideal
 
 The figures come from the first placement, made with ideal clocks at
-``RULES`` = 8 before ``RULES`` was set. Two repairs are possible: delay cells
-(``sg13g2_dlygate4sd3_1``, 0.54 to 0.71 ns each at slow) on the SRAM input
-nets with rows kept free for them at the pin edges, or macro clocks that arrive
-early by a designed offset, which is taken from the paths into the macros. The
-choice is still open. Either way, hold must be repaired at both corners, and
-placed-and-routed hold has not yet been run.
+``RULES`` = 8 before ``RULES`` was set. At ``RULES`` = 4 the count was 347 pins
+at slow (worst -0.645 ns) and 345 at fast (worst -0.265 ns). Delay cells
+(``sg13g2_dlygate4sd3_1``, 0.54 to 0.71 ns each at slow) would need rows at the
+pin edges, where the DOUT and bank-multiplexer registers must stand. The macro
+clocks are therefore taken early by a designed offset of about 0.8 ns: the
+SRAM clock pins get a branch of their own from the clock root, and delay cells
+mend any pin left below zero. The offset also widens the read path's margin
+after the macro access, and it is taken from the paths into the macro pins,
+which start at registers beside the pins or, in the walk loop, after about
+1.7 ns of logic. The branch is not built yet, since the flow stops at
+placement, and placed-and-routed hold has not been run.
 
 
 Test, clock gating and power

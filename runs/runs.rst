@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is one run of the flow on the full block. Slack is setup slack at
+slow_1p08V_125C with ideal clocks, placement parasitics, 0.25 ns uncertainty
+and 5% derates. Overflow is from a global-route trial on the placed database.
+Area is the standard-cell area after placement. No run has gone past
+placement, so hold, DRC and routed figures do not exist yet. The records
+beside this table give the causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 12 12 8 10 8 12
+
+   * - Run (commit)
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Util.
+     - Cell area (um2)
+   * - RULES 8, first floorplan (before 05ad532)
+     - place
+     - -17.65
+     - -106,510
+     - not run
+     - 375
+     - not run
+     - 56%
+     - not taken
+   * - RULES 4, area script (working tree near ad263a8)
+     - place
+     - -9.83
+     - -50,867
+     - not run
+     - 20
+     - not run
+     - 54.8%
+     - 1,049,353
+   * - RULES 4, resized core, area script
+     - place
+     - -6.75
+     - -53,509
+     - not run
+     - 0
+     - not run
+     - 54.3%
+     - 1,042,679
+   * - Speed script, repair in a scratch session
+     - place
+     - -1.79
+     - -137.9
+     - not run
+     - not run
+     - not run
+     - 55%
+     - not taken
+   * - Speed script, pipelined RTL (d0b7a97), scan held, scratch repair
+     - place
+     - -0.05
+     - -0.06
+     - not run
+     - not run
+     - not run
+     - 55%
+     - not taken
+   * - Flow repair at placement, scan free (98d11a5)
+     - place
+     - -0.47
+     - -1,396
+     - not run
+     - not run
+     - not run
+     - 54.7%
+     - not taken
+   * - CI from a clean checkout (5f2ea60)
+     - place
+     - -0.54 (clk_smp -0.47)
+     - -1,519
+     - not run
+     - not run
+     - not run
+     - 55.1%
+     - 1,146,991
+
+In the last row the worst clk_smp endpoint is ``u_query_engine.record[47]``,
+a wire across the die from the bank-multiplexer registers in the east
+channels, and the worst of all is the recovery of ``u_record_buffer``'s DOUT
+registers from the reset bypass with ``scan_mode`` free. Utilization at the
+floorplan was 53.2%. The SRAM input hold figures of the first RULES 4
+placement are in the SRAM input hold record.
