@@ -20,6 +20,10 @@ report_tns
 # Size and buffer the long paths with ideal clocks, so that the tree starts from met logic
 repair_timing -setup -skip_pin_swap -repair_tns 0 -max_utilization 80
 
+# Repeat with a margin and over every violating endpoint, because the first pass
+# stops at the worst path and left clk_smp 0.03 ns short of 5% of the period
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 80
+
 # Legalize the new and resized cells
 detailed_placement
 check_placement -verbose
