@@ -136,6 +136,14 @@ module psi_tb;
   int           slack_next[MAX_RULES];
   int           slack_records[MAX_RULES];
 
+  // Rule pair checked against each other across a disable
+  int           cut_rule = -1;
+  int           cut_partner = -1;
+  logic [127:0] cut_want[$];
+  logic [127:0] cut_got[$];
+  longint       cut_hit_want[$];
+  longint       cut_hit_seen[$];
+
   // Case files
   logic [131:0] case_samples[0:CASE_MAX_WORDS-1];
   logic [127:0] case_records[0:CASE_MAX_RECORDS-1];
@@ -307,6 +315,10 @@ module psi_tb;
         last = (rx_seg.size() > 0) ? rx_seg[rx_seg.size() - 1] : 0;
         rx_seg.push_back(last + int'(8'(record_segment(r) - 8'(last))));
       end
+      if (cut_rule >= 0) begin
+        cut_got.push_back(r);
+        return;
+      end
       for (index = 0; index < exp_rec.size(); index++) begin
         if (record_equal(r, exp_rec[index], exp_slack[index], tolerant)) break;
         if (!tolerant && index > 8) begin
@@ -386,6 +398,12 @@ module psi_tb;
         seg_prev_marker = w.seg;
         if (model_active) begin
           model.process_word(smp_count, seg_current, w.data, records, hits);
+          if (cut_rule >= 0) begin
+            foreach (records[i]) cut_want.push_back(records[i]);
+            if (hits[cut_partner]) cut_hit_want.push_back(smp_edge + HIT_DELAY);
+            records.delete();
+            hits = '0;
+          end
           foreach (records[i]) begin
             int rule;
             rule = record_rule(records[i]);
@@ -813,17 +831,24 @@ module psi_tb;
     endtask
 
     // Check responses in command order. A command taken before the sample reset's release may
-    // end in abort words, and after the first one every older command gets ERROR 1.
+    // end in abort words, and after the first one every older command gets ERROR 1. With two
+    // resets, earlier is the first release, and the abort run starts afresh after it.
     task automatic check_commands(host_command list[$], realtime reopened, string what,
-                                  output int exact, output int aborted);
+                                  output int exact, output int aborted, input realtime earlier = 0);
       bit aborting;
+      bit epoch;
       aborting = 1'b0;
+      epoch = 1'b0;
       exact = 0;
       aborted = 0;
       foreach (list[n]) begin
         host_packet p;
         bit old;
         if (!list[n].started) continue;
+        if (list[n].taken >= earlier && !epoch) begin
+          epoch = 1'b1;
+          aborting = 1'b0;
+        end
         old = list[n].taken < reopened;
         get_packet(p);
         if (old && aborting) begin
@@ -1081,6 +1106,103 @@ module psi_tb;
       host_cycles(40);
       if (resp_q.size() > 0) fail($sformatf("response word %08h after the query", resp_q[0]));
       resp_q.delete();
+    endtask
+
+    // Sample reset while control holds the first words of a command. The rest is taken and
+    // discarded, the command gets ERROR 1, and the first command after the reset runs normally.
+    task automatic reset_inside_command();
+      for (int n = 0; n < 4; n++) begin
+        logic [31:0] words[$];
+        logic [31:0] rest[$];
+        host_packet p;
+        int sent;
+        if (n == 0) words = '{header(CMD_WRITE, 1, ADDR_INDEX_SHIFT), 32'h1B};
+        else query_words(n - 1, 0, WINDOW_ALL, words);
+        sent = (n == 0) ? 1 : n;
+        rest = words[sent:words.size() - 1];
+        words = words[0:sent - 1];
+        note($sformatf("sample reset after %0d of %0d words of a command", sent,
+                       sent + rest.size()));
+        host_send(words);
+        host_cycles(60);
+        if (resp_q.size() > 0)
+          fail($sformatf("response word %08h to a partial command", resp_q[0]));
+        smp_reset(8);
+        host_send(rest);
+        expect_packet(ABORT_WORD, "partial command cut by the sample reset", p);
+        wait_hin_ready();
+        reg_check(ADDR_ID, 32'h50534900 + RULES);
+        reg_write(ADDR_INDEX_SHIFT, 32'h10 + n);
+        reg_check(ADDR_INDEX_SHIFT, 32'h10 + n);
+        reg_check(ADDR_RECORD_COUNT, 32'h0);
+        host_cycles(20);
+        if (resp_q.size() > 0)
+          fail($sformatf("response word %08h beyond the commands", resp_q[0]));
+        resp_q.delete();
+      end
+
+      // QUERY waiting for the clear
+      note("sample reset while a query waits for the clear");
+      begin
+        logic [31:0] words[$];
+        host_packet p;
+        smp_reset(6);
+        wait_hin_ready();
+        query_words(2, 0, WINDOW_ALL, words);
+        host_send(words);
+        host_cycles(40);
+        if (resp_q.size() > 0) fail($sformatf("QUERY answered %08h during the clear", resp_q[0]));
+        smp_reset(6);
+        expect_packet(ABORT_WORD, "QUERY aborted in the clear", p);
+        wait_hin_ready();
+        reg_check(ADDR_ID, 32'h50534900 + RULES);
+        query_static(1, 0, WINDOW_ALL);
+        check_config();
+      end
+    endtask
+
+    // Two sample resets close together in a command stream, the host holding an offered word
+    // through the first and, every second pass, through both
+    task automatic reset_twice_in_stream();
+      for (int pass = 0; pass < 10; pass++) begin
+        host_command list[$];
+        realtime first_release;
+        realtime reopened;
+        int gap;
+        int exact;
+        int aborted;
+        string port;
+        gap = 4 * (pass / 2);
+        port = "draining between them";
+        if (pass % 2) port = "stalled throughout";
+        note($sformatf("two sample resets %0d clk_host cycles apart, response port %s", gap,
+                       port));
+        build_commands(40, 1'b0, list);
+        hout_credit = 0;
+        hout_mode = 2;
+        fork
+          send_commands(list);
+        join_none
+        host_cycles(80);
+        smp_reset(4);
+        first_release = $realtime;
+        if (pass % 2 == 0) begin
+          hout_mode = 1;
+          hout_percent = 50;
+        end
+        host_cycles(gap);
+        smp_reset(4);
+        reopened = $realtime;
+        host_cycles(10);
+        hout_mode = 1;
+        hout_percent = 50;
+        while (!sender_done) host_cycles(1);
+        check_commands(list, reopened, "two sample resets", exact, aborted, first_release);
+        hout_mode = 0;
+        if (aborted == 0) fail("the sample resets aborted no command");
+        reg_check(ADDR_ID, 32'h50534900 + RULES);
+      end
+      check_config();
     endtask
 
     // Sample resets in dense pulses on every rule
@@ -2178,6 +2300,8 @@ module psi_tb;
       overlapping_resets(1'b0, 1'b1);
       overlapping_resets(1'b0, 1'b0);
       reset_during_arm();
+      reset_inside_command();
+      reset_twice_in_stream();
 
       configure_rules(all_rules());
       tolerant = 1'b0;
@@ -2441,6 +2565,120 @@ module psi_tb;
         drain();
         finish_stream($sformatf("rule %0d enabled again", r));
       end
+
+      // each rule disabled with ended pulses in its pipeline, beside a partner
+      for (int r = 0; r < RULES; r += 2) disable_with_pipeline(r, (r + 1) % RULES);
+    endtask
+
+    // Queue one pulse every five words, each inside the first word of its group
+    function automatic void pulse_train(int groups);
+      for (int i = 0; i < groups; i++) begin
+        int start;
+        int top;
+        start = 3 + i % 5;
+        top = 2 + i % 3;
+        wave_flat(wave_base, start, 0);
+        wave_pulse(wave_base, 160 + (i * 37) % 90, 1, top, 1);
+        wave_flat(wave_base, 80 - start - top - 2, 0);
+      end
+      wave_flush();
+    endfunction
+
+    // Rule and partner share their limits and are switched off by one write. The partner's
+    // records mark the word at which the disable took effect, so the rule must match them
+    // record for record and strobe for strobe. Pulses end every five words, so the last
+    // pulse kept is always still inside the 10-cycle pipeline at the disable.
+    task automatic disable_with_pipeline(int rule, int partner);
+      logic [31:0] pair;
+      pair = (32'd1 << rule) | (32'd1 << partner);
+      ready_mode = 0;
+      tolerant = 1'b0;
+      model_active = 1'b1;
+      model_tracks_writes = 1'b1;
+      reg_write(ADDR_RULE_ENABLE, 32'h0);
+      for (int n = 0; n < 2; n++) begin
+        int r;
+        r = (n == 0) ? rule : partner;
+        reg_write(rule_addr(r, REG_LEVELS), {16'h0000, 8'd150, 8'd100});
+        reg_write(rule_addr(r, REG_WIDTH_MIN), 32'h0);
+        reg_write(rule_addr(r, REG_WIDTH_MAX), 32'hFFFFFF);
+        reg_write(rule_addr(r, REG_AMPLITUDE), 32'hFF00);
+        reg_write(rule_addr(r, REG_INTERVAL_MIN), 32'h0);
+        reg_write(rule_addr(r, REG_INTERVAL_MAX), 32'hFFFFFF);
+      end
+      reg_write(ADDR_RULE_ENABLE, pair);
+      smp_cycles(4);
+
+      for (int round = 0; round < 3; round++) begin
+        logic [127:0] want_rule[$];
+        logic [127:0] want_partner[$];
+        logic [127:0] got_rule[$];
+        logic [127:0] got_partner[$];
+        int kept;
+        note($sformatf("rules %0d and %0d disabled with ended pulses in the pipeline, round %0d",
+                       rule, partner, round));
+
+        // disable in mid-train, model left enabled
+        cut_want.delete();
+        cut_got.delete();
+        cut_hit_want.delete();
+        cut_hit_seen.delete();
+        cut_rule = rule;
+        cut_partner = partner;
+        pulse_train(120);
+        while (smp_queue.size() > 300) smp_cycles(1);
+        smp_cycles($urandom_range(0, 9));
+        model_tracks_writes = 1'b0;
+        reg_write(ADDR_RULE_ENABLE, 32'h0);
+        model_tracks_writes = 1'b1;
+        if (smp_queue.size() < 100) fail("the disable did not land inside the pulse train");
+        drain();
+        cut_rule = -1;
+
+        // partner's records are a prefix of the model's, and the rule's match them
+        foreach (cut_want[i])
+          if (record_rule(cut_want[i]) == rule) want_rule.push_back(cut_want[i]);
+          else if (record_rule(cut_want[i]) == partner) want_partner.push_back(cut_want[i]);
+        foreach (cut_got[i])
+          if (record_rule(cut_got[i]) == rule) got_rule.push_back(cut_got[i]);
+          else if (record_rule(cut_got[i]) == partner) got_partner.push_back(cut_got[i]);
+          else fail($sformatf("record of a disabled rule: %s", record_text(cut_got[i])));
+        kept = got_partner.size();
+        if (kept == 0 || kept >= want_partner.size())
+          fail($sformatf("the disable kept %0d of %0d pulses, it did not land inside the train",
+                         kept, want_partner.size()));
+        for (int i = 0; i < kept && i < want_partner.size(); i++)
+          if (got_partner[i] !== want_partner[i])
+            fail($sformatf("rule %0d record %0d before the disable\n    expected %s\n    received %s",
+                           partner, i, record_text(want_partner[i]), record_text(got_partner[i])));
+        if (got_rule.size() != kept)
+          fail($sformatf("rule %0d gave %0d records across the disable, rule %0d gave %0d", rule,
+                         got_rule.size(), partner, kept));
+        for (int i = 0; i < kept && i < got_rule.size() && i < want_rule.size(); i++)
+          if (got_rule[i] !== want_rule[i])
+            fail($sformatf("rule %0d record %0d before the disable\n    expected %s\n    received %s",
+                           rule, i, record_text(want_rule[i]), record_text(got_rule[i])));
+        if (cut_hit_seen.size() != kept)
+          fail($sformatf("rule %0d strobed %0d times for %0d records", partner,
+                         cut_hit_seen.size(), kept));
+        for (int i = 0; i < kept && i < cut_hit_seen.size() && i < cut_hit_want.size(); i++)
+          if (cut_hit_seen[i] != cut_hit_want[i])
+            fail($sformatf("rule %0d strobe %0d at edge %0d, expected %0d", partner, i,
+                           cut_hit_seen[i], cut_hit_want[i]));
+        note($sformatf("both rules kept %0d of %0d pulses, the last strobe at edge %0d", kept,
+                       want_partner.size(),
+                       (cut_hit_seen.size() > 0) ? cut_hit_seen[cut_hit_seen.size() - 1] : -1));
+
+        // nothing stale while off, nor after the enable
+        model.set_enable(rule, 1'b0);
+        model.set_enable(partner, 1'b0);
+        smp_cycles(100);
+        reg_write(ADDR_RULE_ENABLE, pair);
+        smp_cycles(100);
+        pulse_train(20);
+        drain();
+        finish_stream($sformatf("rules %0d and %0d enabled again", rule, partner));
+      end
     endtask
 
     // Arm during pulses, during a query and during a clear
@@ -2692,7 +2930,13 @@ module psi_tb;
         // rule_hit against its schedule
         want = hit_expect.exists(smp_edge) ? hit_expect[smp_edge] : 32'd0;
         if (hit_expect.exists(smp_edge)) hit_expect.delete(smp_edge);
-        if (rule_hit !== want[RULES-1:0])
+        if (cut_rule >= 0) begin
+          if (rule_hit[cut_rule] !== rule_hit[cut_partner] ||
+              (rule_hit & ~(RULES'(1) << cut_rule) & ~(RULES'(1) << cut_partner)) != 0)
+            bench.fail($sformatf("rule_hit is %b, rules %0d and %0d must strobe together (edge %0d)",
+                                 rule_hit, cut_rule, cut_partner, smp_edge));
+          if (rule_hit[cut_partner] === 1'b1) cut_hit_seen.push_back(smp_edge);
+        end else if (rule_hit !== want[RULES-1:0])
           bench.fail($sformatf("rule_hit is %b, expected %b (edge %0d, count %0d)", rule_hit,
                          want[RULES-1:0], smp_edge, smp_count));
         if (rule_hit != 0) hits_seen++;
