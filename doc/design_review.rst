@@ -244,15 +244,21 @@ commit d0b7a97.
      - Four cycles
 
 The coverage run gives 99.1% of lines and 98.7% of branches. The mutation runs
-catch 26 of 30 mutants in one set and 18 of 20 in the other. These mutants
-survive:
+at commit b214e34 catch 27 of 30 mutants in one set and 19 of 20 in the other.
+These mutants survive:
 
-* the west input register never reset
-* rule 3's clock-gate busy term inverted or stuck at 0, because a disable
-  while a pulse is still in the slice pipeline is not tested
-* a host-link reset-handshake level stuck at 0
-* a synchronizer first stage never reset
-* the control state register never reset
+* the west input register never reset. No port can show its reset value,
+  because the data is used only with its valid bit, which is reset, and a
+  rule starts from y = 0 when it is enabled
+* a synchronizer first stage never reset. It reloads from the other domain's
+  level at every edge, so the only effect is a cycle's difference within the
+  time that the interface leaves open
+* a host-link reset-handshake level stuck at 0. A sample-domain reset sweep
+  with two resets close together did not reach it, and it remains a listed
+  weakness of the bench
+* the control state register never reset. Resets during a partly received
+  command and during a query waiting for the clear did not reach it, and it
+  remains a listed weakness of the bench
 
 The testbench does not cover width and interval saturation, which need more
 than 65,536 words, nor a zoom-0 read of a saturated leaf.

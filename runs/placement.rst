@@ -77,11 +77,30 @@ does, which also times the shift enable to every scan flop.
      - -1,396
      - ``scan_en`` into scan enables (path delay group); clk_smp -0.46 at
        ``u_sample_in.spine_count[43]``
+   * - Two repair passes, commit b214e34, scan free (flow mode)
+     - -4.41
+     - -0.13
+     - -26.1
+     - reset bypass recovery (path delay group); clk_smp -0.12 at
+       ``u_record_builder.acc_seq[19]``
 
 The last run's clk_smp endpoint was the upper half of the clock counter,
 whose carry came from a 22-bit AND of the lower half. Commit 5f2ea60
-registers that carry one edge ahead. The run table gives the figures of the
-run at that commit.
+registers that carry one edge ahead. At that commit one repair pass left
+-0.54 ns (clk_smp -0.47 ns at ``u_query_engine.record[47]``), because the
+first pass stops at the worst path. A second pass with a 0.1 ns margin over
+every violating endpoint (commit 7d7a6db) gives, from a clean checkout at
+b214e34::
+
+   place_repair: before repair
+   worst slack max -4.41
+   tns max -41246.50
+   place_repair: after repair
+   worst slack max -0.13
+   tns max -26.10
+
+The worst clk_smp endpoint is then ``u_record_builder.acc_seq[19]`` at -0.12
+ns, inside 5% of the period (0.44 ns).
 
 What was not checked
 --------------------

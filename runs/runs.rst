@@ -85,9 +85,34 @@ beside this table give the causes and fixes.
      - 55.1%
      - 1,146,991
 
-In the last row the worst clk_smp endpoint is ``u_query_engine.record[47]``,
+   * - CI from a clean checkout, second repair pass (b214e34)
+     - place
+     - -0.13 (clk_smp -0.12)
+     - -26.1
+     - not run
+     - not run
+     - not run
+     - 55.2%
+     - about 1,150,000
+   * - Clock tree trial (5f2ea60, one repair pass at placement)
+     - cts
+     - -3.93
+     - -2,049
+     - 1,360 hold buffers inserted
+     - not run
+     - not run
+     - not taken
+     - not taken
+
+In the 5f2ea60 row the worst clk_smp endpoint is ``u_query_engine.record[47]``,
 a wire across the die from the bank-multiplexer registers in the east
 channels, and the worst of all is the recovery of ``u_record_buffer``'s DOUT
 registers from the reset bypass with ``scan_mode`` free. Utilization at the
-floorplan was 53.2%. The SRAM input hold figures of the first RULES 4
+floorplan was 53.2%. In the b214e34 row the worst clk_smp endpoint is
+``u_record_builder.acc_seq[19]``. The clock tree trial was run once, outside
+CI, to see what the next stage meets: its worst path runs from the
+``scan_mode`` port through the reset bypass into recovery checks, a path that
+exists only because the flow leaves ``scan_mode`` free, and that sign-off's
+functional mode holds at 0. The flow's mode for scan has to be settled
+before the tree is judged. The SRAM input hold figures of the first RULES 4
 placement are in the SRAM input hold record.
