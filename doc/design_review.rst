@@ -100,9 +100,9 @@ the crossings check have not yet been run.
      - The qualifier is idle while the slice drains, and enable clears the
        pulse state. Width and interval saturate. The condition for closing the
        gate is that of C1.
-     - enable
-     - Pass. Width and interval saturation are not tested, because they need
-       more than 65,536 words
+     - enable, windows
+     - Pass. The windows run saturates the width with a 115,000-clock pulse
+       and the interval of the pulse after it
    * - R8
      - Arm had no boundary. A pulse that ended 3 clocks before arm is indexed
        at leaf 2^44 - 3 and stops the index, and a query running during arm
@@ -165,7 +165,7 @@ the crossings check have not yet been run.
      - The level-2 write waits for a write slot with no level-1 write while
        records are still accepted. Only a second level-2 close while one is
        pending stalls acceptance, for one write slot.
-     - workload, zoom
+     - zoom
      - Pass
    * - C3
      - A reset of one domain asynchronously cleared FIFO registers (pointers,
@@ -206,7 +206,9 @@ the crossings check have not yet been run.
      - The record holds the trailing timestamp, and the end-time check uses
        it directly.
      - windows
-     - Pass. A pulse longer than 65,536 clocks is not tested
+     - Pass. A 115,000-clock pulse is recorded with its trailing time and a
+       saturated width, and a zoom-0 query over its end finds it in the
+       buffer
 
 Checked and found sound in the same review: the record read closes in four
 cycles (6.42 to 6.73 ns access at slow against 8.45 ns), the slot rule leaves
@@ -260,5 +262,4 @@ These mutants survive:
   command and during a query waiting for the clear did not reach it, and it
   remains a listed weakness of the bench
 
-The testbench does not cover width and interval saturation, which need more
-than 65,536 words, nor a zoom-0 read of a saturated leaf.
+The testbench does not cover a zoom-0 read of a saturated leaf.

@@ -125,6 +125,10 @@ module psi_tb;
   sample_word_t smp_pins = '0;
   int           smp_pins_tag = -1;
 
+  // Word repeated ahead of the queue, for long pulses
+  sample_word_t smp_held = '0;
+  int           smp_hold = 0;
+
   // Word events that change the model's rule enables
   int           event_rule[$];
   bit           event_enable[$];
@@ -2113,8 +2117,120 @@ module psi_tb;
       run_case("qualifier", 1'b0);
     endtask
 
+    // Pulse longer than the 65,536 clocks that the width field holds. Rule 0 has the widest
+    // width window, rule 1 stops one step below the saturated width and rule 2 takes nothing
+    // else, so only rules 0 and 2 record the long pulse.
+    task automatic long_pulse();
+      int length;
+      longint a;
+      longint lead_clock;
+      longint end_clock;
+      longint end_stamp;
+      int first;
+      int leaf;
+      int lead_leaf;
+      logic [31:0] words[$];
+      host_packet rows[$];
+      host_packet t;
+      bit found;
+
+      length = 115000;
+      note($sformatf("pulse of %0d clocks on rules 0 to 2, B = 10", length));
+
+      // three rules on one pair of levels
+      reg_write(ADDR_RULE_ENABLE, 32'h0);
+      for (int r = 0; r < 3; r++) begin
+        reg_write(rule_addr(r, REG_LEVELS), {16'h0000, 8'd120, 8'd100});
+        reg_write(rule_addr(r, REG_WIDTH_MIN), (r == 2) ? 32'hFFFFFF : 32'h0);
+        reg_write(rule_addr(r, REG_WIDTH_MAX), (r == 1) ? 32'hFFFFFE : 32'hFFFFFF);
+        reg_write(rule_addr(r, REG_AMPLITUDE), 32'hFF00);
+        reg_write(rule_addr(r, REG_INTERVAL_MIN), 32'h0);
+        reg_write(rule_addr(r, REG_INTERVAL_MAX), 32'hFFFFFF);
+      end
+      tolerant = 1'b0;
+      model_active = 1'b1;
+      reg_write(ADDR_RULE_ENABLE, 32'h7);
+      reg_write(ADDR_INDEX_SHIFT, 10);
+      arm(a);
+      first = rx_rec.size();
+
+      // leading crossing at sample 8, then the level held
+      queue_word(1'b1, 1'b0, {{8{8'd200}}, {8{8'd70}}});
+      while (smp_queue.size() > 0) @(negedge clk_smp);
+      // The word taken from the queue at the last edge is accepted at the next one.
+      lead_clock = smp_count + 1;
+      smp_held.valid = 1'b1;
+      smp_held.seg = 1'b0;
+      smp_held.data = {16{8'd200}};
+      smp_hold = length - 1;
+
+      // trailing crossing at sample 4, then a short pulse with a saturated interval
+      queue_word(1'b1, 1'b0, {{12{8'd70}}, {4{8'd200}}});
+      for (int i = 0; i < 4; i++) queue_word(1'b1, 1'b0, {16{8'd70}});
+      queue_word(1'b1, 1'b0, {{11{8'd70}}, {2{8'd200}}, {3{8'd70}}});
+      for (int i = 0; i < 4; i++) queue_word(1'b1, 1'b0, {16{8'd70}});
+      drain();
+      finish_stream("long pulse");
+
+      // long pulse on rules 0 and 2, then the short one on rules 0 and 1
+      if (rx_rec.size() - first != 4) begin
+        fail($sformatf("the long and the short pulse gave %0d records, expected 4",
+                       rx_rec.size() - first));
+        return;
+      end
+      end_clock = longint'(record_clock(rx_rec[first]));
+      end_stamp = longint'(record_end(rx_rec[first]));
+      for (int i = 0; i < 2; i++) begin
+        logic [127:0] r;
+        r = rx_rec[first + i];
+        if (record_rule(r) != 2 * i)
+          fail($sformatf("long pulse record %0d is of rule %0d, expected %0d", i, record_rule(r),
+                         2 * i));
+        if (record_clock(r) != 44'(lead_clock + length) || r[7:0] != {4'd4, 4'd12})
+          fail($sformatf("long pulse record ends at %0d.%0d.%0d, its trailing crossing is at %0d.4.12",
+                         record_clock(r), r[7:4], r[3:0], lead_clock + length));
+        if (record_width(r) != 24'hFFFFFF || !r[120 + FLAG_WIDTH_SAT])
+          fail($sformatf("long pulse width %06h with flags %02h, expected FFFFFF with WIDTH_SAT",
+                         record_width(r), r[127:120]));
+      end
+      for (int i = 2; i < 4; i++) begin
+        logic [127:0] r;
+        r = rx_rec[first + i];
+        if (r[107:84] != 24'hFFFFFF || !r[120 + FLAG_INTERVAL_SAT])
+          fail($sformatf("pulse after the long pulse: interval %06h with flags %02h, expected FFFFFF with INTERVAL_SAT",
+                         r[107:84], r[127:120]));
+      end
+      note($sformatf("long pulse from clock %0d: %s", lead_clock, record_text(rx_rec[first])));
+
+      // query of the end time finds the record on chip
+      query_words(0, end_stamp, end_stamp + 1, words);
+      host_send(words);
+      collect_query(rows, t);
+      found = 1'b0;
+      foreach (rows[i]) begin
+        if (rows[i].kind() == RSP_OFFCHIP)
+          fail($sformatf("query of the long pulse's end gives an off-chip row:%s", rows[i].text()));
+        else if (rows[i].kind() == RSP_RECORD && rows[i].words.size() == 5 &&
+                 {rows[i].words[1], rows[i].words[2], rows[i].words[3], rows[i].words[4]} ===
+                 rx_rec[first])
+          found = 1'b1;
+      end
+      if (!found) fail("query of the long pulse's end gives no record row for it");
+      check_trailer(t, 0, -1, -1, 0);
+      note($sformatf("query of the long pulse's end: %0d rows, trailer%s", rows.size(), t.text()));
+
+      // the leaf of the end holds both records and the leaf of the start none
+      leaf = int'((end_clock - arm_a) >>> arm_b);
+      lead_leaf = int'((lead_clock - arm_a) >>> arm_b);
+      query_static(0, node_start(arm_a, arm_b, 0, leaf), node_end(arm_a, arm_b, 0, leaf));
+      query_static(0, node_start(arm_a, arm_b, 0, lead_leaf),
+                   node_end(arm_a, arm_b, 0, lead_leaf));
+      for (int zoom = 3; zoom >= 1; zoom--) query_static(zoom, 0, WINDOW_ALL);
+    endtask
+
     task automatic test_windows();
       run_case("windows", 1'b0);
+      long_pulse();
     endtask
 
     task automatic test_backpressure();
@@ -2164,6 +2280,82 @@ module psi_tb;
         query_static(0, (arm_a << 8) + 7, (arm_a << 8) + 8);
         query_static(1, WINDOW_ALL - 1, WINDOW_ALL);
       end
+      level2_close_train();
+    endtask
+
+    function automatic int level2_node(logic [127:0] r);
+      return int'((longint'(record_clock(r)) - arm_a) >>> (arm_b + 6));
+    endfunction
+
+    // One pulse every two clocks on one rule at B = 4, where a level-2 node closes every
+    // 1,024 clocks together with a leaf and a level-1 node. Its write must take no record
+    // slot, because a slot lost at each close would fill the rule's two places and drop.
+    task automatic level2_close_train();
+      int pulses;
+      longint a;
+      logic [31:0] drops;
+      int last;
+      int closes;
+      int slow;
+      int boundary;
+      real per_record;
+
+      pulses = 2200;
+      note($sformatf("%0d pulses on rule 0, one every two clocks, B = 4", pulses));
+      smp_reset(5, 1'b0);
+      wait_hin_ready();
+      tolerant = 1'b0;
+      model_active = 1'b1;
+      reg_write(rule_addr(0, REG_LEVELS), {16'h0000, 8'd150, 8'd100});
+      reg_write(ADDR_RULE_ENABLE, 32'h1);
+      reg_write(ADDR_INDEX_SHIFT, 4);
+      arm(a);
+      for (int i = 0; i < pulses; i++) begin
+        wave_flat(wave_base, 24, 0);
+        wave_pulse(wave_base, 200, 1, 6, 1);
+      end
+      wave_flat(wave_base, 16, 0);
+      wave_flush();
+      drain();
+      finish_stream("level-2 close train");
+
+      // every pulse recorded
+      reg_read(rule_addr(0, REG_DROPS), drops);
+      if (rx_rec.size() != pulses || drops != 0)
+        fail($sformatf("%0d records and DROPS %0d for %0d pulses", rx_rec.size(), drops, pulses));
+      if (rx_rec.size() < 2) return;
+
+      // one record every second cycle, through every level-2 close
+      last = rx_rec.size() - 1;
+      closes = 0;
+      slow = 0;
+      for (int s = 1; s <= last; s++) begin
+        longint gap;
+        bit close;
+        gap = rx_edge[s] - rx_edge[s - 1];
+        close = level2_node(rx_rec[s]) != level2_node(rx_rec[s - 1]);
+        if (close) closes++;
+        if (gap != 2) begin
+          slow++;
+          if (slow <= 5)
+            fail($sformatf("record %0d left %0d cycles after the one before it%s", s, gap,
+                           close ? ", at a level-2 close" : ""));
+        end
+      end
+      per_record = real'(rx_edge[last] - rx_edge[0]) / real'(last);
+      note($sformatf("%0d records across %0d level-2 closes, %0.4f cycles per record",
+                     rx_rec.size(), closes, per_record));
+      if (closes < 3)
+        fail($sformatf("the train crossed %0d level-2 closes, at least 3 are needed", closes));
+      if (per_record != 2.0)
+        fail($sformatf("%0.4f cycles per record across the level-2 closes, expected 2.0",
+                       per_record));
+
+      // nodes around the last close
+      for (int zoom = 3; zoom >= 1; zoom--) query_static(zoom, 0, WINDOW_ALL);
+      boundary = 64 * level2_node(rx_rec[last]);
+      query_static(0, node_start(arm_a, arm_b, 0, boundary - 2),
+                   node_end(arm_a, arm_b, 0, boundary + 1));
     endtask
 
     // More than 1,024 records, queries of the oldest records while they are overwritten
@@ -2837,7 +3029,8 @@ module psi_tb;
       image_end = new();
       shadow_reset();
       sample_reset_state();
-      limit_ns = ((test_name == "workload") ? 1.5e6 : 1.0e6) * period_ns / 8.70;
+      limit_ns = ((test_name == "workload" || test_name == "windows") ? 1.5e6 : 1.0e6) *
+                 period_ns / 8.70;
       void'($value$plusargs("limit_ns=%f", limit_ns));
       note($sformatf("run %s, clk_smp period %0.3f ns, RULES %0d", test_name, period_ns, RULES));
 
@@ -2955,7 +3148,11 @@ module psi_tb;
     end
 
     // next word
-    if (smp_queue.size() > 0) begin
+    if (smp_hold > 0) begin
+      smp_pins = smp_held;
+      smp_pins_tag = -1;
+      smp_hold--;
+    end else if (smp_queue.size() > 0) begin
       smp_pins = smp_queue.pop_front();
       smp_pins_tag = smp_tag_queue.pop_front();
     end else begin
