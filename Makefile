@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) 
 # The stages call ORFS in turn and must never overlap
 .NOTPARALLEL:
 
-.PHONY: all ci picture platform synth floorplan place cts route final check check-withdrawn check-floorplan clean FORCE
+.PHONY: all ci picture platform synth floorplan place cts route eco final check check-withdrawn check-floorplan clean FORCE
 all: final check
 
 # Stage inputs
@@ -33,9 +33,10 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.sum $(addprefix $(SCRIPTS)/,post_floorplan.t
                     pins.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl)
 PLACE_INPUTS := $(STAMPS)/floorplan.sum $(SCRIPTS)/post_global_place.tcl $(SCRIPTS)/scan_stitch.tcl \
                 $(SCRIPTS)/place_repair.tcl
-CTS_INPUTS := $(STAMPS)/place.sum $(SCRIPTS)/post_cts.tcl
+CTS_INPUTS := $(STAMPS)/place.sum $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl sram_clock.tcl)
 ROUTE_INPUTS := $(STAMPS)/cts.sum $(SCRIPTS)/pre_global_route.tcl
-FINAL_INPUTS := $(STAMPS)/route.sum
+ECO_INPUTS := $(STAMPS)/route.sum $(SCRIPTS)/eco.tcl
+FINAL_INPUTS := $(STAMPS)/eco.sum
 
 # Hash a stage's inputs into its .sum file, which is rewritten only when the hash changes.
 # A stage's .done file keeps the hash that it was built from, and a .sum that matches it
@@ -58,6 +59,7 @@ $(call input_hash,floorplan,$(FLOORPLAN_INPUTS))
 $(call input_hash,place,$(PLACE_INPUTS))
 $(call input_hash,cts,$(CTS_INPUTS))
 $(call input_hash,route,$(ROUTE_INPUTS))
+$(call input_hash,eco,$(ECO_INPUTS))
 $(call input_hash,final,$(FINAL_INPUTS))
 
 # Redo a stage whose database has gone missing
@@ -105,13 +107,21 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done $(call missing,$(RESU
 
 # Global and detailed routing
 route: $(STAMPS)/route.done
-$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done $(call missing,$(RESULTS)/5_route.odb)
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done $(call missing,$(RESULTS)/5_3_fillcell.odb)
 	$(ORFS) do-route
+	cp $< $@
+
+# Last timing fixes on the routed database
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done $(call missing,$(RESULTS)/5_route.odb)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep "^eco:" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco.log
+	grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco.log
 	cp $< $@
 
 # Fill, final reports and GDS
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done $(call missing,$(RESULTS)/6_final.gds)
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done $(call missing,$(RESULTS)/6_final.gds)
 	$(ORFS) do-finish do-gds
 	cp $< $@
 

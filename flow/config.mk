@@ -35,7 +35,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 # Constraints
-# The flow leaves scan_en and scan_mode free, so that shift paths get hold repair too.
+# The flow leaves scan_en free, so that shift paths get hold repair too.
 export SDC_FILE ?= $(PSI_ROOT)/flow/sdc/psi_func.sdc
 export PSI_SDC_FILE = $(SDC_FILE)
 export FLOW_SCAN_FREE = 1
@@ -81,6 +81,7 @@ export POST_GLOBAL_PLACE_TCL = $(PSI_SCRIPTS)/post_global_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PSI_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(PSI_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

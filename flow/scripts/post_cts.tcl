@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_sdc $::env(PSI_SDC_FILE)
 estimate_parasitics -placement
 
+# Clock the SRAMs ahead of the registers
+source $::env(PSI_ROOT)/flow/scripts/sram_clock.tcl
+
 # Repair setup and hold against the propagated clocks
 repair_timing_helper
 detailed_placement

@@ -18,15 +18,22 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold scan off. The flow sets FLOW_SCAN_FREE=1 to leave both pins free, so that repair also
-# sees the shift paths and the reset bypass. Sign-off always holds them.
+# Hold scan off
+# The flow sets FLOW_SCAN_FREE=1 to leave scan_en free, so that repair also sees the shift
+# paths. Sign-off always holds it.
 set scan_held [expr {[info exists ::env(SIGNOFF_MODE)] || ![info exists ::env(FLOW_SCAN_FREE)] || !$::env(FLOW_SCAN_FREE)}]
 if {$scan_held} {
   # Scan shift enable is low in functional operation
   set_case_analysis 0 [get_ports scan_en]
-  # Scan mode is low in functional operation, so the reset synchronizers are in the path
-  set_case_analysis 0 [get_ports scan_mode]
+} else {
+  # Leave the scan enable's setup to the shift mode. It is static in functional operation, and
+  # its tree to every flop takes longer after the clock tree than a functional port budget.
+  set_false_path -setup -from [get_ports scan_en]
 }
+# Scan mode is low in functional operation, so the reset synchronizers are in the path. The
+# flow holds it too, because the reset bypass exists only in test, where the shift mode's own
+# constraints time it with a 40 ns period.
+set_case_analysis 0 [get_ports scan_mode]
 
 # Drive inputs and load outputs
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
