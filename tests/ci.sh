@@ -38,9 +38,34 @@ step place make place
 step withdrawn make check-withdrawn
 step floorplan make check-floorplan
 
+# Shift every chain of the placed netlist, and show that each chain defect fails
+echo "ci: scan shift started in the background"
+python3 tests/scan_shift.py --netlist build/flow/results/ihp-sg13g2/psi/base/3_place.odb \
+  --out build/ci/scan_shift --selftest > "$out/scan_shift.log" 2>&1 &
+scan_job=$!
+
+# Hold no control output unknown after reset, on the placed netlist with its chains
+step four-state python3 tests/four_state.py --odb build/flow/results/ihp-sg13g2/psi/base/3_place.odb \
+  --out build/ci/four_state --selftest
+
+# Measure the targets that sign-off does not judge. The cell count is a listed miss, which
+# the full sign-off run reports.
+step targets python3 tests/check_targets.py --odb build/flow/results/ihp-sg13g2/psi/base/3_place.odb \
+  --only rules,sram_shapes,grid_layers,full_scan --out build/ci/targets --selftest
+
 # Judge the constraints and taps on the placed database
 step early signoff run signoff/psi.toml --early build/flow/results/ihp-sg13g2/psi/base/3_place.odb \
   --out "$out/early" -j 4
+
+# Collect the scan shift
+echo "ci: waiting for the scan shift"
+if wait "$scan_job"; then
+  echo "ci: scan shift passed"
+else
+  echo "ci: scan shift FAILED, see $out/scan_shift.log"
+  status=1
+fi
+tail -3 "$out/scan_shift.log"
 
 # Collect the function checks
 echo "ci: waiting for the function checks"
