@@ -2750,8 +2750,14 @@ module psi_tb;
         drain();
         finish_stream($sformatf("rule %0d disabled with pending pulses", r), 1'b1);
 
-        // enabled again
+        // enabled again, one pulse for every rule first
+        // A DROP not yet reported survives the disable and the enable. Each rule reports it
+        // here, because the random pulses may not qualify and the next subtest compares flags.
         reg_write(ADDR_RULE_ENABLE, all_rules());
+        wave_flat(wave_base, 40, 0);
+        wave_pulse(wave_base, 220, 1, 8, 1);
+        wave_flat(wave_base, 40, 0);
+        wave_pulse(wave_base, 2, 1, 8, 1);
         wave_sparse(30);
         wave_flush();
         drain();
