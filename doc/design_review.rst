@@ -123,8 +123,9 @@ the crossings check have not yet been run.
        70 um of rows) and back-to-back macros 20 um. The column is 1,458 um
        and leaves 162 um for the east output stage.
      - first placement
-     - Made. The column fits, with 305 um for the east output stage in the
-       flow settings after the pipelining
+     - Made. The column fits. The record buffer's channels were later widened
+       to 146 um, with the output stage of each half in its channel, and a
+       195 um gap of rows remains above the leaf pair
    * - R10
      - The record builder's 1,800 cells were below its flop count. Two
        108-bit pending entries for each of 8 rules are 1,728 flops before the

@@ -487,13 +487,17 @@ macro strip from north to south. The macros are therefore placed in facing
 pairs, and the logic that serves a pair sits in the channel between them.
 
 * Facing macros (pin edge to pin edge) stand at least 90 um apart. That is a
-  10 um keep-out at each pin edge and 70 um (18 rows) of standard cells.
+  10 um keep-out at each pin edge and 70 um (18 rows) of standard cells. The
+  record buffer's pairs stand at least 140 um apart, because at 91 um the west
+  mouth of channel B overflowed in global routing and nets were pushed over
+  the macros.
 * Back-to-back macros stand at least 20 um apart.
 * All remaining macro edges that face rows have a 40 um halo. An edge on the
   core boundary needs none.
 * Each macro top is moved down onto a grid 0.8 um above a multiple of 6.9 um,
-  where its pins line up with the channel rows, so the channels come out at
-  91 to 92 um and the back-to-back gap at 22.56 um.
+  where its pins line up with the channel rows, so the record channels come
+  out at 146 to 147 um, channel L at 91.58 um and the back-to-back gap at
+  22.56 um.
 
 The record buffer is paired by data half. Channel A holds both banks of bits
 63:0 and channel B both banks of bits 127:64, so the bank multiplexer is local
@@ -513,8 +517,9 @@ keep the west mouth of each channel free for its wires (60 um outside the halo,
      - 191.34
      - R0, pins south, top on the core edge
    * - channel A
-     - 90.94
-     - DOUT and bank-mux registers of bits 63:0
+     - 146.14
+     - DOUT and bank-mux registers, record FIFO and output registers of bits
+       63:0, and the ``rec_data[63:0]`` pins
    * - ``u_rb_lo_1``
      - 191.34
      - MX, pins north
@@ -525,14 +530,14 @@ keep the west mouth of each channel free for its wires (60 um outside the halo,
      - 191.34
      - R0, pins south
    * - channel B
-     - 91.56
-     - The same for bits 127:64
+     - 146.76
+     - The same for bits 127:64, with ``rec_valid`` and ``rec_ready``
    * - ``u_rb_hi_1``
      - 191.34
      - MX, pins north
-   * - east output stage
-     - 305.46
-     - Output stage and the 130 ``rec_*`` pins between the two halos
+   * - gap
+     - 195.06
+     - Rows for general logic between the two halos
    * - ``u_leaf_0``
      - 191.34
      - R0, pins south
@@ -543,12 +548,14 @@ keep the west mouth of each channel free for its wires (60 um outside the halo,
      - 191.34
      - MX, pins north, bottom on the core edge
 
-The heights are those of the flow settings after the pipelining. The output
-stage takes what the 1,750.14 um core height leaves, and the floorplan stops
-with an error if fewer than 40 um of rows remain outside the halos. The
-``rec_*`` pins must not lean on the record buffer. Pins at the top of a taller
-gap drew the record FIFO into channel B, whose west mouth then overflowed in
-global routing.
+The heights are those of the flow settings. The gap above the leaf pair takes
+what the 1,750.14 um core height leaves, and the floorplan stops with an error
+if fewer than 40 um of rows remain outside the halos. Each half of the record
+stream leaves at the east mouth of the channel that holds its half of the
+record buffer, because the record FIFO feeds both the SRAM write data and the
+output registers. With all ``rec_*`` pins in the gap, the placer split the
+FIFO between the gap and channel B, and global routing overflowed where their
+nets crossed ``u_rb_hi_1`` (1,334 overflows).
 
 Placement
 ^^^^^^^^^
@@ -557,7 +564,8 @@ Placement
 
    north edge:  hin_*, hout_*, clk_host, rst_host_n (west of the headers)
    west edge:   smp_*, clk_smp, rst_smp_n (whole edge)
-   east edge:   rec_* (at the output stage)
+   east edge:   rec_data[63:0] at channel A, rec_data[127:64], rec_valid
+                and rec_ready at channel B
    south edge:  rule_hit, scan ports (west of u_upper)
 
    +------------------------------------------+---------------------------+
@@ -567,7 +575,7 @@ Placement
    | s  rule slice 0                          | u_rb_hi_0 (R0)            |
    | p  rule slice 1                          | channel B (bits 127:64)   |
    | i  ...                                   | u_rb_hi_1 (MX)            |
-   | n  rule slice RULES-1                    | east output stage         |
+   | n  rule slice RULES-1                    | gap                       |
    | e  record builder, index builder         | u_leaf_0 (R0)             |
    |    query engine                          | channel L (leaf nodes)    |
    |                          u_upper (MX)    | u_leaf_1 (MX)             |
@@ -649,7 +657,7 @@ requirements give to the outside.
 
 For example, the east port leaves 8.70 - 0.25 - 5.65 = 2.80 ns, and the
 clock insertion delay to the output registers is part of that figure. That is
-why the east output stage sits in the band next to its pins. The minimum input
+why the output registers of each half sit in its channel next to its pins. The minimum input
 delay is 0 ns on every port. Port drivers are ``sg13g2_buf_4`` and loads are
 20 fF.
 

@@ -13,7 +13,10 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)
   [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $core_lx $core_ly]
 
 # Spacing between macros
+# The record buffer's channels are wider than the leaf channel. At 91 um the west mouth of
+# channel B overflowed in global routing, and nets were pushed over the macros.
 set channel 90.0
+set record_channel 140.0
 set keepout 10.0
 set back_gap 20.0
 set halo 40.0
@@ -74,9 +77,9 @@ set header_height [expr {[[$hdr_lo getMaster] getHeight] / double($dbu)}]
 # A top on the core edge is left there, since no rows lie above it.
 set column_x [expr {$core_ux - $bank_width}]
 set rb_lo_0_y [expr {$core_uy - $bank_height}]
-set rb_lo_1_y [expr {[friendly_top [expr {$rb_lo_0_y - $channel}]] - $bank_height}]
+set rb_lo_1_y [expr {[friendly_top [expr {$rb_lo_0_y - $record_channel}]] - $bank_height}]
 set rb_hi_0_y [expr {[friendly_top [expr {$rb_lo_1_y - $back_gap}]] - $bank_height}]
-set rb_hi_1_y [expr {[friendly_top [expr {$rb_hi_0_y - $channel}]] - $bank_height}]
+set rb_hi_1_y [expr {[friendly_top [expr {$rb_hi_0_y - $record_channel}]] - $bank_height}]
 place_sram $rb_lo_0 $column_x $rb_lo_0_y R0 $dbu
 place_sram $rb_lo_1 $column_x $rb_lo_1_y MX $dbu
 place_sram $rb_hi_0 $column_x $rb_hi_0_y R0 $dbu
@@ -162,3 +165,4 @@ foreach inst [$block getInsts] {
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.0f um2, utilization %.1f%%" \
   $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+

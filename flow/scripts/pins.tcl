@@ -50,12 +50,24 @@ proc pins_on_edge {block patterns edge from to} {
 # West: the sample port along the whole edge
 pins_on_edge $block {smp_* clk_smp rst_smp_n} left $core_ly $core_uy
 
-# East: the record stream in the gap between the record buffer and the leaves, clear of
-# both halos. Pins at the top of a taller gap drew the record FIFO into channel B, whose
-# mouth then overflowed, so they must not lean on the record buffer.
+# East: each half of the record stream at the east mouth of the channel that holds its half of
+# the record buffer, so that the FIFO and output registers of a half stay with its write data.
+# With all pins in the gap below the record buffer, the placer split the record FIFO between
+# that gap and channel B, and their nets crossed the macro between them.
+set keepout 10.0
+set rb_lo_0 [sram_box $block u_record_buffer.u_rb_lo_0]
+set rb_lo_1 [sram_box $block u_record_buffer.u_rb_lo_1]
+set rb_hi_0 [sram_box $block u_record_buffer.u_rb_hi_0]
 set rb_hi_1 [sram_box $block u_record_buffer.u_rb_hi_1]
-set leaf_0 [sram_box $block u_index_memory.u_leaf_0]
-pins_on_edge $block {rec_*} right [expr {[lindex $leaf_0 3] + $halo}] [expr {[lindex $rb_hi_1 1] - $halo}]
+set low_bits {}
+set high_bits {}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend low_bits "rec_data\\\[$bit\\\]"
+  lappend high_bits "rec_data\\\[[expr {$bit + 64}]\\\]"
+}
+pins_on_edge $block $low_bits right [expr {[lindex $rb_lo_1 3] + $keepout}] [expr {[lindex $rb_lo_0 1] - $keepout}]
+pins_on_edge $block [concat $high_bits rec_valid rec_ready] right \
+  [expr {[lindex $rb_hi_1 3] + $keepout}] [expr {[lindex $rb_hi_0 1] - $keepout}]
 
 # North: the host link west of the header pair
 set hdr_lo [sram_box $block u_segment_table.u_hdr_lo]
