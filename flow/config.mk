@@ -12,7 +12,7 @@ export PLATFORM = ihp-sg13g2
 export PLATFORM_DIR = $(PSI_ROOT)/build/platform/ihp-sg13g2
 
 # Machine
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 1031
 
 # SRAM views
