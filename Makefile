@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) 
 # The stages call ORFS in turn and must never overlap
 .NOTPARALLEL:
 
-.PHONY: all ci picture platform synth floorplan place cts route eco final check check-withdrawn check-floorplan clean FORCE
+.PHONY: all ci signoff views picture platform synth floorplan place cts route eco final check check-withdrawn check-floorplan clean FORCE
 all: final check
 
 # Stage inputs
@@ -94,7 +94,7 @@ place: $(STAMPS)/place.done
 $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done $(call missing,$(RESULTS)/3_place.odb)
 	$(ORFS) do-place
 	cd $(ROOT) && RESULTS_DIR=$(RESULTS) PSI_ROOT=$(ROOT) FLOW_SCAN_FREE=1 \
-	  openroad -no_init -no_splash -threads 4 -exit $(SCRIPTS)/place_repair.tcl > $(FLOW_WORK)/logs/place_repair.log 2>&1; \
+	  openroad -no_init -no_splash -threads 8 -exit $(SCRIPTS)/place_repair.tcl > $(FLOW_WORK)/logs/place_repair.log 2>&1; \
 	  status=$$?; grep "place_repair\|worst slack\|tns" $(FLOW_WORK)/logs/place_repair.log; exit $$status
 	grep -q "place_repair: done" $(FLOW_WORK)/logs/place_repair.log
 	cp $< $@
@@ -124,6 +124,20 @@ final: $(STAMPS)/final.done
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done $(call missing,$(RESULTS)/6_final.gds)
 	$(ORFS) do-finish do-gds
 	cp $< $@
+
+# Hand-off views. Each corner's Liberty is written in a session of its own, since with several
+# corners loaded the fast view takes the slow corner's clock-to-output.
+VIEWS := $(BUILD)/views
+views: $(STAMPS)/final.done
+	for corner in slow fast typ; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+	  $(RESULTS)/psi.lef $(RESULTS)/psi_slow.lib $(RESULTS)/psi_fast.lib $(RESULTS)/psi_typ.lib $(VIEWS)/
+
+# Sign-off: the command in both modes and every corner, then the project's own checks
+signoff: $(STAMPS)/final.done views
+	tests/signoff.sh
 
 # Floorplan and scan targets on the placed database. The wrong settings case must fail.
 check: check-withdrawn check-floorplan

@@ -179,11 +179,12 @@ most a 2:1 multiplexer, so a budget that you miss cannot be recovered inside
 the block. Port registers on the east side sit next to their pins because the
 east share is the smallest.
 
-Pins are placed as follows. ``smp_*`` run along the whole west edge. ``rec_*``
-sit on the east edge between the record buffer and the leaf pair, clear of
-the macro halos. The host pins are on the north edge west of the header pair,
-and ``rule_hit`` and the scan ports on the south edge west of the upper
-macro. ``hin_data`` and ``hin_valid`` go straight into capture flops, so you
+Pins are placed as follows. ``smp_*`` run along the whole west edge. On the
+east edge ``rec_data[63:0]`` sit at the mouth of channel A, between the upper
+pair of record buffer macros, and ``rec_data[127:64]``, ``rec_valid`` and
+``rec_ready`` at the mouth of channel B, between the lower pair. The host pins
+are on the north edge west of the header pair, and ``rule_hit`` and the scan
+ports on the south edge west of the upper macro. ``hin_data`` and ``hin_valid`` go straight into capture flops, so you
 see only a flop input and its wire on those pins.
 
 The Liberty view of the block will carry its clock insertion delay, so that the
@@ -260,10 +261,47 @@ TopMetal2 straps of the chip where those cross them. The SRAM supplies
 Strap pitch and feed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Not yet decided. The power-grid work fixes the TopMetal1 strap pitch and width
-in the block, the TopMetal2 pitch that the chip must provide over it, and the
-feed points at which the block's IR analysis assumes ideal sources. They will
-be given here.
+The block's TopMetal1 pins are 2.2 um wide and stand every 75.6 um on each
+net, with centres from x = 26.58 um (``VSS``) and x = 64.38 um (``VDD``). They
+run from y = 30.02 to 1,780.60 um. Coordinates are measured from the lower left
+corner of the block.
+
+Run horizontal TopMetal2 straps of each net across the block at the pitch
+below, at least 2.2 um wide, and join every strap to each TopMetal1 pin of its
+net that it crosses. The first strap is given by its centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 20 16 20
+
+   * - Net
+     - Chip layer
+     - Pitch (um)
+     - First strap (um)
+     - Straps
+     - Feed points
+   * - ``VDD``
+     - TopMetal2
+     - 75.60
+     - 37.80
+     - 24
+     - 744
+   * - ``VSS``
+     - TopMetal2
+     - 75.60
+     - 75.60
+     - 23
+     - 736
+
+The pitch is that of the block's TopMetal1 pins and of the kit's reference
+grid, so your straps and the block's pins form a square mesh. The block draws
+about 75 mA, which is about 3 mA a strap, and a 2.2 um TopMetal2 strap (14.5
+mOhm per square) drops about 6 mV across the block even when it is fed from its
+two ends only.
+
+The block's IR analysis places an ideal source at every crossing in the table
+and at no other point. A finer pitch can only lower the block's drop, but at a
+coarser pitch the block's figure no longer holds.
 
 IR-drop share
 ^^^^^^^^^^^^^

@@ -38,6 +38,11 @@ step place make place
 step withdrawn make check-withdrawn
 step floorplan make check-floorplan
 
+# Hold the IR check's feed points to the strap pitch of the integration notes; a coarser pitch must fail
+step feed-points python3 flow/scripts/feed_points.py --check --odb build/flow/results/ihp-sg13g2/psi/base/3_place.odb
+step feed-points-bad bash -c '! python3 flow/scripts/feed_points.py --check \
+  --odb build/flow/results/ihp-sg13g2/psi/base/3_place.odb --notes tests/cases/feed_points_coarse_pitch.rst'
+
 # Shift every chain of the placed netlist, and show that each chain defect fails
 echo "ci: scan shift started in the background"
 python3 tests/scan_shift.py --netlist build/flow/results/ihp-sg13g2/psi/base/3_place.odb \
