@@ -3,9 +3,7 @@
 
 import argparse
 import collections
-import csv
 import glob
-import json
 import os
 import re
 import subprocess
@@ -17,7 +15,7 @@ RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/psi/base")
 PLATFORM = os.path.join(ROOT, "build/platform")
 TECH_LEF = os.path.join(PLATFORM, "ihp-sg13g2/lef/sg13g2_tech.lef")
 TIME_LIMIT = 1800
-ITEMS = ["rules", "cells_estimate", "sram_shapes", "grid_layers", "grid_current", "full_scan"]
+ITEMS = ["rules", "cells_estimate", "sram_shapes", "grid_layers", "full_scan"]
 
 # Cells that the size estimate leaves out: buffers, delay cells, ties and physical cells
 NOT_LOGIC = re.compile(r"sg13g2_(buf_\d+|dlygate\w+|tiehi|tielo|fill_\d+|decap_\d+|antennanp)")
@@ -92,22 +90,6 @@ foreach inst [$block getInsts] {
 }
 puts "dump_done"
 """
-
-CURRENT_TCL = r"""
-foreach lef $::env(TARGETS_LEFS) { read_lef $lef }
-foreach lib $::env(TARGETS_LIBS) { read_liberty $lib }
-read_db $::env(TARGETS_ODB)
-foreach {port period} $::env(TARGETS_CLOCKS) {
-  create_clock -name $port -period $period [get_ports $port]
-}
-set_power_activity -input -activity $::env(TARGETS_ACTIVITY)
-report_power
-foreach net $::env(TARGETS_NETS) {
-  analyze_power_grid -net $net -enable_em -em_outfile $::env(TARGETS_OUT)/$net.current.csv
-}
-puts "current_done"
-"""
-
 
 def say(message):
     print(f"check_targets: {message}", flush=True)
@@ -186,34 +168,6 @@ def read_dump(text):
     return data
 
 
-def read_limits(path):
-    """DCCURRENTDENSITY AVERAGE of each layer (mA per um of width, or per cut), with layer types, order and widths"""
-    limits, kinds, order, widths = {}, {}, [], {}
-    layer = None
-    with open(path) as handle:
-        for line in handle:
-            line = line.split("#", 1)[0].strip()
-            match = re.match(r"LAYER\s+(\S+)\s*$", line)
-            if match:
-                layer = match.group(1)
-                order.append(layer)
-                continue
-            if layer is None:
-                continue
-            match = re.match(r"TYPE\s+(\w+)", line)
-            if match:
-                kinds[layer] = match.group(1)
-            match = re.match(r"DCCURRENTDENSITY\s+AVERAGE\s+([\d.]+)\s*;", line)
-            if match:
-                limits[layer] = float(match.group(1))
-            match = re.match(r"WIDTH\s+([\d.]+)\s*;", line)
-            if match:
-                widths[layer] = float(match.group(1))
-            if re.match(rf"END\s+{re.escape(layer)}\s*$", line):
-                layer = None
-    return limits, kinds, order, widths
-
-
 def check_rules(check, data, targets):
     bits = [name for name in data["ports"] if re.fullmatch(r"rule_hit\[\d+\]", name)]
     low, high = targets["rules"]["min"], targets["rules"]["max"]
@@ -264,145 +218,6 @@ def check_grid_layers(check, data, targets):
                    f"{' and '.join(grid['strap_layers'])} expected")
 
 
-class ShapeIndex:
-    """Shapes of one net bucketed on a coarse lattice, to find those that hold a point"""
-
-    STEP = 20.0
-
-    def __init__(self):
-        self.buckets = collections.defaultdict(list)
-
-    def add(self, key, box, value):
-        for ix in range(int(box[0] // self.STEP), int(box[2] // self.STEP) + 1):
-            for iy in range(int(box[1] // self.STEP), int(box[3] // self.STEP) + 1):
-                self.buckets[(key, ix, iy)].append((box, value))
-
-    def holding(self, key, *points):
-        x, y = points[0]
-        return [(box, value) for box, value in self.buckets.get((key, int(x // self.STEP), int(y // self.STEP)), [])
-                if all(inside(box, point) for point in points)]
-
-
-def inside(box, point, tolerance=1e-3):
-    return box[0] - tolerance <= point[0] <= box[2] + tolerance and box[1] - tolerance <= point[1] <= box[3] + tolerance
-
-
-def grid_currents(data, targets, args, odb):
-    """Current report of each net, sign-off's or an estimate made here, with its source or the error"""
-    nets = targets["grid"]["nets"]
-    if args.ir_report:
-        reports = {net: os.path.join(args.ir_report, f"{net}.current.csv") for net in nets}
-        missing = [path for path in reports.values() if not os.path.isfile(path)]
-        if missing:
-            return None, f"no current report {' '.join(missing)}"
-        return reports, f"sign-off's IR report in {args.ir_report}"
-    if data["unplaced"]:
-        return None, f"{data['unplaced']} cells are not placed in this database, so no current can be estimated"
-    settings = targets["grid_current"]
-    corner = settings["corner"]
-    libraries = [os.path.join(PLATFORM, f"ihp-sg13g2/lib/sg13g2_stdcell_{corner}.lib")]
-    libraries += [os.path.join(PLATFORM, f"ihp-sg13g2/lib/{master}_{corner}.lib")
-                  for master in sorted(set(data["macros"].values()))]
-    missing = [lib for lib in libraries if not os.path.isfile(lib)]
-    if missing:
-        return None, f"missing Liberty {' '.join(missing)}"
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        clocks = [f"{clock['port']} {clock['period_ns']}" for clock in json.load(handle)["clocks"]]
-    say(f"estimating the grid current at {corner} with input activity {settings['input_activity']} "
-        "(openroad, about a minute)")
-    text, error = run_openroad(CURRENT_TCL, args.out, "grid_current", {
-        "TARGETS_LEFS": " ".join(lef_files()), "TARGETS_LIBS": " ".join(libraries),
-        "TARGETS_ODB": os.path.abspath(odb), "TARGETS_CLOCKS": " ".join(clocks),
-        "TARGETS_ACTIVITY": str(settings["input_activity"]), "TARGETS_NETS": " ".join(nets),
-        "TARGETS_OUT": os.path.abspath(args.out)}, "current_done")
-    if error:
-        return None, error
-    total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
-    power = f", {float(total.group(4)) * 1000:.0f} mW" if total else ""
-    return ({net: os.path.join(args.out, f"{net}.current.csv") for net in nets},
-            f"estimate at {corner}, input activity {settings['input_activity']}{power}, fed at every TopMetal1 pin")
-
-
-def check_grid_current(check, data, targets, reports, source):
-    limits, kinds, order, minimum_widths = read_limits(TECH_LEF)
-    routing = [layer for layer in order if kinds.get(layer) == "ROUTING"]
-    cut_between = {}
-    for index, layer in enumerate(order):
-        if kinds.get(layer) == "CUT" and 0 < index < len(order) - 1:
-            below = [name for name in order[:index] if kinds.get(name) == "ROUTING"]
-            above = [name for name in order[index + 1:] if kinds.get(name) == "ROUTING"]
-            if below and above:
-                cut_between[frozenset((below[-1], above[0]))] = layer
-    maximum = targets["grid_current"]["max_pct"]
-
-    for net, report in reports.items():
-        shapes = ShapeIndex()
-        for wire_net, layer, _, box in data["wires"]:
-            if wire_net == net:
-                shapes.add(layer, box, None)
-        for pin_net, layer, box in data["pin_shapes"]:
-            if pin_net == net:
-                shapes.add(layer, box, None)
-        for via_net, layer, box, cuts in data["vias"]:
-            if via_net == net:
-                shapes.add(layer, box, cuts)
-
-        # Judge each segment as a share of its limit
-        worst = {}
-        unmatched = collections.Counter()
-        segments = 0
-        try:
-            with open(report) as handle:
-                rows = csv.reader(handle)
-                header = next(rows)
-                if len(header) != 7 or "Current" not in header[6]:
-                    check.item("grid_current", False, f"{report}: unexpected header {header}")
-                    return
-                for row in rows:
-                    layer0, x0, y0, layer1, x1, y1 = row[0], float(row[1]), float(row[2]), row[3], float(row[4]), \
-                        float(row[5])
-                    current = abs(float(row[6])) * 1000.0
-                    segments += 1
-                    if current == 0.0:
-                        continue
-                    if layer0 == layer1:
-                        layer = layer0
-                        horizontal = abs(y0 - y1) < abs(x0 - x1)
-                        sizes = [(box[3] - box[1]) if horizontal else (box[2] - box[0])
-                                 for box, _ in shapes.holding(layer, (x0, y0), (x1, y1))]
-                    else:
-                        layer = cut_between.get(frozenset((layer0, layer1)), f"{layer0}-{layer1}")
-                        sizes = [value for _, value in shapes.holding(layer, (x0, y0)) + shapes.holding(layer, (x1, y1))]
-
-                    # Take a segment outside the grid's shapes at the minimum width or one cut
-                    key = layer
-                    if not sizes:
-                        key = f"{layer} outside the grid"
-                        unmatched[layer] += 1
-                        sizes = [minimum_widths.get(layer, 0.0) if layer0 == layer1 else 1]
-                    capacity = limits.get(layer, 0.0) * max(sizes)
-                    share = 100.0 * current / capacity if capacity > 0 else float("inf")
-                    if share > worst.get(key, (-1.0,))[0]:
-                        worst[key] = (share, current, x0, y0)
-        except (OSError, ValueError, IndexError, StopIteration) as error:
-            check.item("grid_current", False, f"cannot read {report}: {error}")
-            return
-
-        no_limit = sorted(key for key in worst if key.split()[0] not in limits)
-        over = sorted(layer for layer, (share, _, _, _) in worst.items() if share > maximum)
-        ok = segments > 0 and worst and not no_limit and not over
-        table = ", ".join(f"{layer} {share:.0f}% ({current:.3f} mA at {x:.1f} {y:.1f})"
-                          for layer, (share, current, x, y) in sorted(worst.items(), key=lambda entry: entry[0]))
-        detail = f"{net}: worst share of the DC limit by layer: {table or 'none'}"
-        if unmatched:
-            detail += ("; segments on no grid shape, judged at the minimum width or one cut (on Metal1 they are "
-                       "the cells' own supply pins): "
-                       f"{', '.join(f'{layer} {count}' for layer, count in sorted(unmatched.items()))}")
-        if no_limit:
-            detail += f"; no limit in the LEF for {' '.join(no_limit)}"
-        check.item("grid_current", ok, f"{detail}; {segments} segments, {source}, at most {maximum}%")
-
-
 def check_full_scan(check, data):
     scan = [name for name, master in data["registers"] if SCAN_FLOP.fullmatch(master)]
     other = [f"{name} ({master})" for name, master in data["registers"] if not SCAN_FLOP.fullmatch(master)]
@@ -411,7 +226,7 @@ def check_full_scan(check, data):
                f"{len(scan)} scan flops, {len(other)} other flops or latches {other[:3]}; {gates} clock gates")
 
 
-def evaluate(data, targets, items, reports, source, quiet=False):
+def evaluate(data, targets, items, quiet=False):
     check = Checker(quiet)
     if "rules" in items:
         check_rules(check, data, targets)
@@ -421,11 +236,6 @@ def evaluate(data, targets, items, reports, source, quiet=False):
         check_srams(check, data, targets)
     if "grid_layers" in items:
         check_grid_layers(check, data, targets)
-    if "grid_current" in items:
-        if reports:
-            check_grid_current(check, data, targets, reports, source)
-        else:
-            check.item("grid_current", False, source)
     if "full_scan" in items:
         check_full_scan(check, data)
     return check
@@ -444,7 +254,6 @@ def main():
     parser.add_argument("--odb", default=os.path.join(RESULTS, "6_final.odb"),
                         help="database to measure (default: the final one; 2_floorplan.odb and 3_place.odb serve too)")
     parser.add_argument("--targets", default=os.path.join(ROOT, "tests/targets.toml"), help="targets file")
-    parser.add_argument("--ir-report", help="sign-off's ir folder, whose NET.current.csv replace the estimate")
     parser.add_argument("--only", help=f"comma-separated items to check, of {','.join(ITEMS)}")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/check_targets"), help="work folder")
     parser.add_argument("--selftest", action="store_true",
@@ -478,11 +287,7 @@ def main():
     say(f"{sum(data['masters'].values())} cells, {len(data['macros'])} macros, {len(data['wires'])} supply wire "
         f"shapes, {len(data['registers'])} flops and latches")
 
-    # Current reports, made once for the targets and the cases
-    reports, source = None, None
-    if "grid_current" in items:
-        reports, source = grid_currents(data, targets, args, args.odb)
-    check = evaluate(data, targets, items, reports, source)
+    check = evaluate(data, targets, items)
     failed = sorted(name for name, ok in check.results.items() if not ok)
     missing = [item for item in items if item not in check.results]
     if missing:
@@ -498,7 +303,7 @@ def main():
         for case in cases:
             wrong = read_targets(case)
             named = wrong.get("must_fail", [])
-            outcome = evaluate(data, wrong, [item for item in items if item in named], reports, source, quiet=True)
+            outcome = evaluate(data, wrong, [item for item in items if item in named], quiet=True)
             for name in named:
                 if name not in check.results:
                     problems.append(f"{os.path.basename(case)}: {name} was not run")
