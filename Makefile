@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.sum $(addprefix $(SCRIPTS)/,post_floorplan.t
                     pins.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl)
 PLACE_INPUTS := $(STAMPS)/floorplan.sum $(SCRIPTS)/post_global_place.tcl $(SCRIPTS)/scan_stitch.tcl \
                 $(SCRIPTS)/place_repair.tcl
-CTS_INPUTS := $(STAMPS)/place.sum $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl sram_clock.tcl)
+CTS_INPUTS := $(STAMPS)/place.sum $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl sram_clock.tcl clock_nets.tcl)
 ROUTE_INPUTS := $(STAMPS)/cts.sum $(SCRIPTS)/pre_global_route.tcl
 ECO_INPUTS := $(STAMPS)/route.sum $(SCRIPTS)/eco.tcl
 FINAL_INPUTS := $(STAMPS)/eco.sum
@@ -125,14 +125,19 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done $(call missing,$(RE
 	$(ORFS) do-finish do-gds
 	cp $< $@
 
-# Hand-off views. Each corner's Liberty is written in a session of its own, since with several
-# corners loaded the fast view takes the slow corner's clock-to-output.
+# Hand-off views: a timing view for each corner, each written in a session of its own
+# (flow/scripts/views.tcl), from the final constraints without their port drivers
 VIEWS := $(BUILD)/views
 views: $(STAMPS)/final.done
-	for corner in slow fast typ; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(RESULTS)/6_final_views.sdc
+	for corner in slow fast typ; do \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/$(SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner \
+	    > /dev/null || exit 1; \
+	  grep -q "^views: done $$corner" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/7_views_$$corner.log || exit 1; \
+	done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final_views.sdc \
 	  $(RESULTS)/psi.lef $(RESULTS)/psi_slow.lib $(RESULTS)/psi_fast.lib $(RESULTS)/psi_typ.lib $(VIEWS)/
 
 # Sign-off: the command in both modes and every corner, then the project's own checks

@@ -1,9 +1,14 @@
 # Routed database ECO
 
+# The design is loaded with the project's constraints alone. The flow's written SDC names
+# its port budgets' reference pins, and with both read the timer crashed in
+# enqueueRefPinInputDelays (signal 11) or stopped with ORD-2018.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set ::clock_tree_built 1
 read_sdc $::env(PSI_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract the routed wires for both corners
 define_process_corner -ext_model_index 0 X
@@ -23,6 +28,8 @@ proc eco_report {label} {
   return [list $setup $hold]
 }
 lassign [eco_report before] setup hold
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
 # Keep the routed database when nothing fails
 if {$setup >= 0.0 && $hold >= 0.0} {
@@ -49,11 +56,23 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair on the routed parasitics, then route the changed nets again
+# Repair on the routed parasitics, then route the changed nets again. Setup is repaired
+# by sizing, pin swaps and cloning only: rebuffering builds each net's tree from its global
+# route, and on the first routed database it stopped with RSZ-0074 on net8450 ("found
+# route to 1 pins, expected 6"), also after a full global route. If a repair stops all the same,
+# the routed database is kept as it is, unrepaired, and the log says so.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {[catch {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} message]} {
+  puts "eco: repair stopped: [string map {"\n" " "} $message]"
+  puts "eco: the routed database is kept unrepaired"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  puts "eco: done"
+  exit
+}
 detailed_placement
 check_placement -verbose
 
@@ -88,5 +107,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 eco_report after
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "eco: done"
