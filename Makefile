@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) 
 # The stages call ORFS in turn and must never overlap
 .NOTPARALLEL:
 
-.PHONY: all ci signoff views picture platform synth floorplan place cts route eco final check check-withdrawn check-floorplan clean FORCE
+.PHONY: all ci signoff views picture picture-final platform synth floorplan place cts route eco final check check-withdrawn check-floorplan clean FORCE
 all: final check
 
 # Stage inputs
@@ -161,6 +161,14 @@ picture: $(STAMPS)/place.done
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_SHAPES=$(BUILD)/picture/shapes.txt \
 	  openroad -no_init -no_splash -exit $(SCRIPTS)/layout_shapes.tcl > $(BUILD)/picture/shapes.log 2>&1
 	klayout -zz -r $(SCRIPTS)/layout_picture.py -rd shapes=$(BUILD)/picture/shapes.txt -rd out=runs/psi_place.png -rd width=900
+
+# Layout picture of the final block
+picture-final: $(STAMPS)/final.done
+	mkdir -p $(BUILD)/picture
+	PICTURE_DB=$(RESULTS)/6_final.odb PICTURE_SHAPES=$(BUILD)/picture/final_shapes.txt \
+	  openroad -no_init -no_splash -exit $(SCRIPTS)/layout_shapes.tcl > $(BUILD)/picture/final_shapes.log 2>&1
+	klayout -zz -r $(SCRIPTS)/layout_picture.py -rd shapes=$(BUILD)/picture/final_shapes.txt -rd out=runs/psi_final.png \
+	  -rd width=900
 
 # Integration checks: function, model, flow through placement, floorplan and early sign-off
 ci:
