@@ -39,12 +39,15 @@ MACROS = {
     "u_segment_table.u_hdr_hi": "MX",
 }
 
-# Pairs whose pin edges face across a channel, upper macro first
+# Pairs whose pin edges face across a channel, upper macro first, with the channel's
+# minimum width. The record buffer's channels hold each half's record FIFO and output
+# registers as well (the specification's macro-column rules).
+RECORD_GAP = 140.0
 FACING = [
-    ("u_record_buffer.u_rb_lo_0", "u_record_buffer.u_rb_lo_1"),
-    ("u_record_buffer.u_rb_hi_0", "u_record_buffer.u_rb_hi_1"),
-    ("u_index_memory.u_leaf_0", "u_index_memory.u_leaf_1"),
-    ("u_segment_table.u_hdr_lo", "u_segment_table.u_hdr_hi"),
+    ("u_record_buffer.u_rb_lo_0", "u_record_buffer.u_rb_lo_1", RECORD_GAP),
+    ("u_record_buffer.u_rb_hi_0", "u_record_buffer.u_rb_hi_1", RECORD_GAP),
+    ("u_index_memory.u_leaf_0", "u_index_memory.u_leaf_1", FACING_GAP),
+    ("u_segment_table.u_hdr_lo", "u_segment_table.u_hdr_hi", FACING_GAP),
 ]
 BACK_TO_BACK = [("u_record_buffer.u_rb_lo_1", "u_record_buffer.u_rb_hi_0")]
 
@@ -330,16 +333,16 @@ def check_macros(check, data):
         for second in names[i + 1:]:
             if overlaps(data["macros"][first]["box"], data["macros"][second]["box"]):
                 check.item("macro overlap", False, f"{first} overlaps {second}")
-    for upper_path, lower_path in FACING:
+    for upper_path, lower_path, target in FACING:
         upper, lower = find_macro(data, upper_path), find_macro(data, lower_path)
         if upper is None or lower is None:
             continue
         gap = upper["box"][1] - lower["box"][3]
         facing = upper["orient"] == "R0" and lower["orient"] == "MX"
         check.item(f"channel {upper_path.split('.')[-1]}/{lower_path.split('.')[-1]}",
-                   facing and FACING_GAP <= gap <= FACING_GAP + SNAP_ALLOWANCE,
+                   facing and target <= gap <= target + SNAP_ALLOWANCE,
                    f"pin edges {'face' if facing else 'do not face'}, {gap:.2f} um apart "
-                   f"(target {FACING_GAP:.0f})")
+                   f"(target {target:.0f})")
     for upper_path, lower_path in BACK_TO_BACK:
         upper, lower = find_macro(data, upper_path), find_macro(data, lower_path)
         if upper is None or lower is None:
