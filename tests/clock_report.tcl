@@ -241,6 +241,7 @@ foreach name $clock_names {
   set seen {}
   set reached {}
   set nets 0
+  set diodes 0
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -260,8 +261,13 @@ foreach name $clock_names {
       if {[get_property $pin direction] ne "input"} {
         continue
       }
-      incr loads
       set inst [get_cells -of_objects $pin]
+      # Antenna diodes load a net but drive nothing; the fanout limit leaves them aside
+      if {[string match "sg13g2_antenna*" [get_property $inst ref_name]]} {
+        incr diodes
+        continue
+      }
+      incr loads
       if {[dict exists $register_cells [get_full_name $inst]]} {
         dict set reached [get_full_name $inst] 1
         continue
@@ -285,8 +291,8 @@ foreach name $clock_names {
   figure $name nets $nets
   figure $name fanout $worst_fanout $worst_fanout_net
   figure $name slew $worst_slew $worst_slew_pin
-  say [format "%s: %d clock nets, largest fanout %d on %s, worst slew %.3f ns at %s" $name $nets \
-    $worst_fanout $worst_fanout_net $worst_slew $worst_slew_pin]
+  say [format "%s: %d clock nets, largest fanout %d on %s (%d antenna diodes aside), worst slew %.3f ns at %s" \
+    $name $nets $worst_fanout $worst_fanout_net $diodes $worst_slew $worst_slew_pin]
   if {$worst_fanout > $max_fanout} {
     fail "$name: fanout $worst_fanout on $worst_fanout_net is above $max_fanout"
   }
