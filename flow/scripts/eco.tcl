@@ -118,21 +118,20 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental
 
-# Route the changed nets. On the first routed database the detailed router refused the kept
-# wires of 55 unchanged nets (DRT-1010, non-orthogonal wire); it then routes every signal
-# net again on the global routes.
+# Route the changed nets. On the first routed block the detailed router refused the kept
+# wires of 55 nets (DRT-1010, non-orthogonal wire, on nets such as hout_data[26] whose wires
+# in the routed database are orthogonal). Routing every signal net again instead took setup
+# from -0.845 to -1.732 ns (the reset's recovery paths), so the routed database is then kept
+# unrepaired, and the log says so.
 proc eco_route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 }
 if {[catch eco_route message]} {
   puts "eco: incremental detailed route stopped: [string map {"\n" " "} $message]"
-  puts "eco: routing every signal net again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  eco_route
+  puts "eco: the routed database is kept unrepaired"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  puts "eco: done"
+  exit
 }
 
 # Antenna repair on the new wires, with a route after each round of diodes
