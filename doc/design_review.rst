@@ -16,8 +16,8 @@ The column "Covered by" names the testbench runs (qualifier, windows,
 backpressure, saturation, zoom, wrap, live, segments, resets, enable, arm,
 workload) and the flow runs that must show each fix. The last column gives
 what has been run. All 12 testbench runs pass at commit d0b7a97. The first
-synthesis and the first placement have been made. Placed-and-routed hold and
-the crossings check have not yet been run.
+synthesis, the first placement and the first full pass to GDS have been made,
+and sign-off's crossings check passes on the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +145,11 @@ the crossings check have not yet been run.
      - About 450 delay cells with rows at the pin edges, or macro clocks early
        by a designed offset. Hold is repaired at both corners.
      - placed-and-routed hold
-     - Not yet run. At the first placement of RULES = 4 (ideal clocks) 347
-       SRAM input pins fail hold at slow (worst -0.645 ns) and 345 at fast
-       (worst -0.265 ns). The early macro clock is chosen and not yet built
+     - Open. At the first placement of RULES = 4 (ideal clocks) 347 SRAM
+       input pins failed hold at slow (worst -0.645 ns) and 345 at fast. The
+       early macro clock is built (0.81 to 0.90 ns ahead at slow); on the
+       routed block 21 pins at slow (worst -0.264 ns) and 13 at fast (worst
+       -0.135 ns) remain for the routed-database repair
    * - C1
      - Disabling a rule stopped the clock of its pending queue with records
        in it. The oldest-first arbiter then waited on a head that could not be

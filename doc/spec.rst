@@ -670,7 +670,13 @@ pins drive at most 64 fF.
 
 Timing closure is not yet met. Placement showed long paths in the slices, the
 builder, the index and the query engine, and the pipelining described above
-was made for them. The figures of each run belong to its run record.
+was made for them. The routed block misses setup, hold and the port register
+skew; the figures of each run belong to its run record and the open items to
+the sign-off pending list.
+
+``psi`` is one flat block with no partitions, so its timing is signed off
+flat, in one piece, and flat timing across a hierarchy of hardened blocks
+does not apply to it.
 
 SRAM input hold
 ^^^^^^^^^^^^^^^
@@ -702,12 +708,14 @@ at slow (worst -0.645 ns) and 345 at fast (worst -0.265 ns). Delay cells
 (``sg13g2_dlygate4sd3_1``, 0.54 to 0.71 ns each at slow) would need rows at the
 pin edges, where the DOUT and bank-multiplexer registers must stand. The macro
 clocks are therefore taken early by a designed offset of about 0.8 ns: the
-SRAM clock pins get a branch of their own from the clock root, and delay cells
-mend any pin left below zero. The offset also widens the read path's margin
-after the macro access, and it is taken from the paths into the macro pins,
-which start at registers beside the pins or, in the walk loop, after about
-1.7 ns of logic. The branch is not built yet, since the flow stops at
-placement, and placed-and-routed hold has not been run.
+SRAM clock pins are joined after the tree to an upper level of it, and delay
+cells mend any pin left below zero. The offset also widens the read path's
+margin after the macro access, and it is taken from the paths into the macro
+pins, which start at registers beside the pins or, in the walk loop, after
+about 1.7 ns of logic. In the first full pass the SRAM clock pins arrive 0.81
+to 0.90 ns ahead of the registers' mean at slow, and the routed block has 21
+SRAM input pins below zero hold slack at slow (worst -0.264 ns) and 13 at fast
+(worst -0.135 ns), which the routed-database repair has not yet mended.
 
 
 Test, clock gating and power
@@ -733,10 +741,11 @@ follow from the DC current limits in the technology LEF.
 
 Static IR drop must stay within 3% on each rail, which is 36 mV at the
 typical 1.20 V supply. The analysis feeds the grid only where the chip's
-TopMetal2 straps will cross it. That pitch and the feed points are not yet
-decided, and the integration notes carry them when the power-grid work sets
-them. The current in each grid segment must be checked against the
-technology's DC limits from the IR report.
+TopMetal2 straps will cross it: the integration notes give the strap pitch
+(75.6 um) and the feed points, and ``flow/scripts/feed_points.py`` writes them
+into the sign-off configuration. The current in each grid segment is checked
+against the technology's DC limits from the IR report by
+``tests/check_em.py``.
 
 
 Status
@@ -757,8 +766,9 @@ Status
      - First synthesis made at commit 76883d9 (59,199 logic cells in the
        hierarchical count, 50,324 in the flow's netlist)
    * - Floorplan and placement
-     - Made. Timing closure is not yet met
-   * - Clock tree, routing, placed-and-routed hold
-     - Not yet run
+     - Made
+   * - Clock tree, routing, GDS
+     - Made in the first full pass; setup, hold, slew, capacitance and the
+       port register skew are not yet met (the sign-off pending list)
    * - IR drop, DRC, LVS
-     - Not yet run
+     - Run by sign-off on the routed block: they pass

@@ -4,9 +4,9 @@ Runs
 Each row is one run of the flow on the full block. Slack is setup slack at
 slow_1p08V_125C with ideal clocks, placement parasitics, 0.25 ns uncertainty
 and 5% derates. Overflow is from a global-route trial on the placed database.
-Area is the standard-cell area after placement. No run has gone past
-placement, so hold, DRC and routed figures do not exist yet. The records
-beside this table give the causes and fixes.
+Area is the standard-cell area after placement. Hold is the worst hold slack
+at the fast corner unless the row says otherwise. The records beside this
+table give the causes and fixes.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +103,48 @@ beside this table give the causes and fixes.
      - not run
      - not taken
      - not taken
+   * - Full pass 1, first tree (flow of 7c348c5), stopped before detailed route
+     - global route, after repair
+     - -0.614
+     - -13.9
+     - -0.543 (1,129 + 47 buffers)
+     - 0
+     - not run
+     - not taken
+     - not taken
+   * - Full pass 2, gated roots moved (flow of 55d040e), global route
+     - global route, after repair
+     - +0.020
+     - 0
+     - -0.035 (1,053 + 33 buffers)
+     - 0
+     - not run
+     - not taken
+     - not taken
+   * - Full pass 2, routed, unrepaired; sign-off (flow of b806d9a)
+     - final, sign-off
+     - -0.845
+     - -52.7
+     - -0.480 (slow), -0.326 (fast)
+     - 0
+     - 0 (main rules)
+     - not taken
+     - not taken
+   * - Full pass 2, ECO with every net routed again (not kept)
+     - ECO
+     - -1.732
+     - -219.0
+     - -0.096
+     - 0
+     - not run
+     - not taken
+     - not taken
+
+From the full-pass rows on, clocks are propagated through the built tree.
+The global-route rows use the flow's global-route parasitics; the sign-off
+and ECO rows use the extracted parasitics with sign-off's corner scaling
+(capacitance 1.12 at slow, 0.88 at fast). The record "First full pass: clock tree, routing, GDS and sign-off"
+gives the causes and fixes.
 
 In the 5f2ea60 row the worst clk_smp endpoint is ``u_query_engine.record[47]``,
 a wire across the die from the bank-multiplexer registers in the east

@@ -33,9 +33,17 @@ ns access. It costs the same offset on paths into the macro pins: the record
 address and hold registers sit at the pins, and the walk loop has about 1.7
 ns of logic before its wires, so the cost is affordable.
 
-The block therefore takes the early macro clock: the SRAM clock pins get a
-branch of their own from the clock root, built after the tree and measured
-against the flops' insertion delay at both corners, and any pin left below
-zero is repaired with delay cells. This is not built yet, since the flow
-stops at placement. Until it is, the figures above stand in the pending list
-as ``sram_input_hold``.
+The block therefore takes the early macro clock. ``flow/scripts/pre_cts.tcl``
+takes the nine SRAM clock pins off the tree before it is built, and
+``flow/scripts/sram_clock.tcl`` joins each, after the tree, to the buffered
+``clk_smp`` net whose arrival plus 0.25 ps/um of wire to the macro comes
+nearest the registers' mean arrival less 0.80 ns (at most 900 um away, and on
+a net with fewer than 8 loads). The flow's hold repair then mends what is left
+with delay cells. In the first full pass (the record "First full pass: clock
+tree, routing, GDS and sign-off") the pins arrive 0.81 to 0.90 ns ahead of the
+registers' mean at the slow corner and 0.31 to 0.48 ns ahead at the fast one.
+Sign-off of the routed block, which the routed-database repair could not yet
+change, counts 21 SRAM input pins below zero hold slack at slow (worst
+-0.264 ns) and 13 at fast (worst -0.135 ns), from 347 and 345 with ideal
+clocks at the first placement. The ECO's hold repair mends them on the
+extraction (the same record, section "Routed-database ECO").

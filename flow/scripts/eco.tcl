@@ -120,7 +120,7 @@ global_route -end_incremental
 
 # Route the changed nets. On the first routed block the detailed router refused the kept
 # wires of 55 nets (DRT-1010, non-orthogonal wire, on nets such as hout_data[26] whose wires
-# in the routed database are orthogonal). Routing every signal net again instead took setup
+# read back from the routed database are orthogonal; the cause is not found). Routing every signal net again instead took setup
 # from -0.845 to -1.732 ns (the reset's recovery paths), so the routed database is then kept
 # unrepaired, and the log says so.
 proc eco_route {} {

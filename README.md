@@ -10,58 +10,102 @@ them on chip, and answers zoomed pulse-table queries from the host. It is one
 flat block in IHP SG13G2 with nine SRAM macros of the new release (the
 withdrawn 1,024x64 shape is replaced by 512x64 banks).
 
-The block is **not signed off**. It is taken through placement; clock tree,
-routing, GDS and the whole sign-off run are still to come.
+The block is **not signed off**. It has been taken through the whole flow to
+GDS, and `signoff run signoff/psi.toml` has judged the routed block in both
+modes (`func`, `shift`) at the slow, typical and fast corners: the verdict is
+OPEN, with setup, hold, slew and capacitance limits and the port register
+skew and clock slew not met (`signoff/pending`).
 
-![Placed block](runs/psi_place.png)
+![Final block](runs/psi_final.png)
 
-The picture shows the placed block of the CI run at commit b214e34: the
-record-buffer pairs and the leaf pair in the east column, the header pair
-north, the upper-level macro south, and the rule slices in the west.
+The picture shows the final database of that run: the record-buffer pairs
+with their channels A and B and the leaf pair in the east column, the header
+pair north, the upper-level macro south, and the rule slices in the west.
 
 ## Targets and results
 
-Figures come from commit b214e34 (flow and CI from a clean checkout) unless a
-row names another run. The documents in `runs/` give the causes and the runs.
+Figures come from the sign-off run of the first full pass: flow of commit
+9aa88c4 (RTL of commit 5f2ea60) on the routed block, with the routed-database
+ECO kept out, judged by `signoff run signoff/psi.toml --record` (verdict
+SIGNOFF OPEN; run record "First full pass: clock tree, routing, GDS and
+sign-off"), unless a row names another run.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | placed, ideal clocks, after repair: clk_smp WNS -0.12 ns, all groups -0.13 ns (flow mode, scan free), inside 5% of the period | met at placement, open until routed |
-| Hold, slow and fast | met | not run; SRAM input pins at first placement: 347 below zero at slow (worst -0.645 ns), 345 at fast | open |
+| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off, routed: -0.845 ns (`u_rb_hi_1/A_MEN`), 175 endpoints; output -0.764 ns at `rec_data[57]` | not met |
+| Hold, every corner | met | sign-off, routed: -0.480 ns slow, -0.388 typ, -0.326 fast | not met |
+| Port register skew | 0.5 ns | 1.071 ns slow, 0.890 typ, 0.732 fast (record builder entries) | not met |
+| Clock pin slew at typical | 150 ps | 728 ps on 163 of 10,208 pins | not met |
+| Slew and capacitance limits | Liberty and SDC | 59 slew and 10 capacitance pins over at slow | not met |
+| Clock tree fanout | at most 8 | 8 on the final database, antenna diodes aside (`tests/clock_report.py`) | met |
 | Record rate | at most 2.0 cycles per record | 2.0 (bench, workload run) | met |
 | Tree walk | one node per two cycles | 2.0 cycles per node (bench, from the trailer) | met |
 | Pulse-table read latency | at most 4 cycles | 4 (bench, from the trailer) | met |
-| Walk loop, node register to macro address | one cycle | about 1.7 ns of logic in the unit's own timing; not separated in the placed run | open until routed |
 | Outline | about 4:3 | die 2,386.56 x 1,787.94 um (1.335) | met |
-| Starting utilization | 53% | 53.2% at the floorplan, 55.2% after repair at placement | met |
-| Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` | met at placement |
-| Static IR drop | 3% per rail | estimate at placement, fed at every TopMetal1 pin: 0.32% VDD, 0.17% VSS | open (no sign-off run, feed points not fixed) |
-| Cells | about 31,000 | about 47,800 logic cells at RULES = 4 (100,104 with ABC's buffers) | over the estimate, see below |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.7% branches | met |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | met |
+| Starting utilization | 53% | 53.2% at the floorplan (59.9% of the core in the final block) | met |
+| Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` and `tests/check_targets.py` | met |
+| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.146% (1.76 mV) on the worse rail, at the 1,480 feed points | met |
+| Power | reported from the workload run | 100.0 mW (43.8 mW in the clock network) | reported |
+| Grid current | DC limits of the technology LEF | `tests/check_em.py` on sign-off's IR report: no segment over | met |
+| DRC, LVS, antennas | clean | no marker (the kit's main rules; extra rules left out as at a release of this size), LVS and antennas pass | met |
+| Scan | eight chains, 0 to 6 on clk_smp, 7 on clk_host | 10,208 scan flops; `tests/scan_shift.py` shifts every chain of the final netlist | met |
+| Reset | no control output unknown after reset | `tests/four_state.py` on the final netlist | met |
+| Cells | about 31,000 | 47,780 logic cells at RULES = 4 (100,095 with ABC's buffers) | over the estimate, see below |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | met |
+| Mutants | 85% of 30, 70% of 20 | 90% of all, 95% of control (four survivors) | met |
 
 `RULES` is 4, the lowest accepted value. The first synthesis gave about
-60,000 logic cells at 4 rules and 103,000 at 8 (`runs/synthesis.rst`), so no
+60,000 logic cells at 4 rules and 103,000 at 8 (run record "First synthesis and the choice of RULES"), so no
 accepted value comes near the 31,000 of the estimate; nothing was added or
 cut to move the count.
 
+## RTL freeze and outline
+
+The RTL is frozen at commit 5f2ea60, the last commit that changed `rtl/`.
+The runs of the full pass called for no RTL change: their misses are
+placement, clock-tree and routing-repair problems (run record "First full pass: clock tree, routing, GDS and sign-off").
+A later RTL change needs a reason from a report, a review or a failing test.
+
+The outline that the 53% starting utilization gave is a die of 2,386.56 x
+1,787.94 um and a core of 2,371.20 x 1,750.14 um (4,149,932 um2 of core).
+
+`psi` is one flat block with no partitions, so flat timing across a
+hierarchy does not apply to it.
+
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the memory
+Closed: the specification and the interface description, the memory
 map, the design review table, the reference model (`model/psi_model.py`) and
 its generated cases, the full RTL, the self-checking testbench (12 runs, all
 passing, with the three goal figures), coverage and mutants, both constraint
 modes, the run-time platform without the withdrawn shape and its test, the
-designed floorplan, pins, grid and scan chains, placement with repair, and CI.
+designed floorplan, pins, grid and scan chains, placement with repair, the
+clock tree with the early SRAM clock branch, routing with no overflow and
+no DRC violation, antenna repair, fill, GDS, hand-off views for each corner
+(`make views`), the TopMetal2 feed points of the IR check, and CI.
 
-Open, with each item in `signoff/pending`: the clock tree and the early SRAM clock branch
-chosen for SRAM input hold (`runs/sram_hold.rst`); routing, GDS, hand-off views
-and every sign-off check that needs them; the TopMetal2 feed points for the IR
-check. Weaknesses found by the bench and the mutants are listed in the review
-document, section Results: four surviving mutants (two registers whose reset
-value no port can show, a host-link reset-handshake level and the control
-state register, which no reset test has reached yet), and width and interval
-saturation, which need more than 65,536 words and are not in the bench.
+Open, with each item in `signoff/pending`: setup and hold on the routed
+block; slew and capacitance limits; the port register skew and clock pin slew
+of the record builder's gated trees; the cell count against the estimate.
+Open without a row: one uninterrupted `make signoff` from a clean checkout
+has not been run yet. The figures come from the stages run one after another
+in one build folder, each redone when the content of its inputs changed, and
+from the sign-off run on their final database.
+The routed-database ECO repairs the block on its own extraction (setup to
+-0.135 ns, hold to the margin), but its changed nets cannot yet be routed
+while the others keep their wires: the router refuses kept wires of 55 nets
+(`DRT-1010`), and routing every net again made setup worse, so the flow keeps
+the routed database unrepaired.
+
+Weaknesses found by the bench, the mutants and the runs, listed in the review
+document, section Results, and in the run records: four surviving mutants
+(two registers whose reset value no port can show, a host-link
+reset-handshake level and the control state register, which no reset test
+has reached yet); the zoom-0 read of a saturated leaf is not tested; the
+kit's extra DRC rules are left out of the sign-off configuration as at a
+release of this size, and two of their six tables had not finished after an
+hour in the first full pass; the hand-off views are written from the final
+constraints without their port drivers, which the top must apply.
 
 ## Building and testing
 
@@ -72,18 +116,32 @@ The test command is
 which `.ci/run` calls. It runs the model self-test and the case check,
 `signoff run signoff/psi.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (`make place`), the withdrawn-shape test, the
-floorplan and scan check, and `signoff run --early` on the placed database.
-From a clean checkout it takes about 10 minutes on 15 cores.
+floorplan and scan check, the feed-point check and its bad case, the scan
+shift, four-state and targets checks on the placed database, and
+`signoff run --early` on the placed database. From a clean checkout it took
+18 minutes on 15 cores, beside a flow run.
+
+`make signoff` rebuilds every result from the committed files to GDS, writes
+the hand-off views (`make views`), and runs `signoff run signoff/psi.toml`
+and then the project's own checks (`tests/signoff.sh`): floorplan targets,
+the targets that sign-off does not judge (`tests/check_targets.py`), grid
+current against the technology LEF (`tests/check_em.py`), the scan shift and
+the four-state reset test on the final netlist, and the clock report. In the
+first full pass the stages took about 1 hour 20 minutes on 8 threads, 36
+minutes of it in detailed routing; the sign-off run's time is in the run
+record "First full pass: clock tree, routing, GDS and sign-off".
 
 Other targets: `make platform`, `synth`, `floorplan`, `place`, `cts`,
-`route`, `final` (stages of OpenROAD-flow-scripts with the project's own Tcl
-hooks, each redone when the content of its inputs changes), and
-`make picture` for the layout picture. The databases are kept under `build/`.
+`route`, `eco`, `final` (stages of OpenROAD-flow-scripts with the project's
+own Tcl hooks, each redone when the content of its inputs changes), and
+`make picture` and `make picture-final` for the layout pictures. The
+databases are kept under `build/`.
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end,
-Verilator, KLayout, Python 3 and the IHP SG13G2 kit (`$PDK_ROOT`). Only SIGNOFF
-PASS from `signoff run signoff/psi.toml` signs the block off.
+Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit
+(`$PDK_ROOT`). Only SIGNOFF PASS from `signoff run signoff/psi.toml` signs the
+block off.
 
 ## Layout of the repository
 
