@@ -209,9 +209,8 @@ corners, equivalence, antennas, grid, constraints and exceptions, gate-level
 simulation of the bench runs, power, macros, routing, RTL against netlist,
 mutants (90%, control 95%), coverage (99.1% of lines, 98.8% of branches),
 static IR drop at the 1,480 feed points, LVS, and the kit's main DRC rules
-with no marker. In the earlier run, four of the six tables of extra DRC rules
-finished without a marker within 40 minutes; the other two were still
-running after an hour.
+with no marker. In the earlier run the kit's extra DRC rules ran as well and
+found no marker either; that check took 100 minutes (5,991 s).
 
 The project's own checks on the same final database (``tests/signoff.sh``'s
 list, run one by one): floorplan targets pass; the targets check passes all

@@ -103,8 +103,8 @@ document, section Results, and in the run records: four surviving mutants
 reset-handshake level and the control state register, which no reset test
 has reached yet); the zoom-0 read of a saturated leaf is not tested; the
 kit's extra DRC rules are left out of the sign-off configuration as at a
-release of this size, and two of their six tables had not finished after an
-hour in the first full pass; the hand-off views are written from the final
+release of this size (they found no marker on the same GDS in an earlier
+whole run, in 100 minutes); the hand-off views are written from the final
 constraints without their port drivers, which the top must apply.
 
 ## Building and testing
@@ -119,17 +119,18 @@ flow through placement (`make place`), the withdrawn-shape test, the
 floorplan and scan check, the feed-point check and its bad case, the scan
 shift, four-state and targets checks on the placed database, and
 `signoff run --early` on the placed database. From a clean checkout it took
-18 minutes on 15 cores, beside a flow run.
+15 minutes on 15 cores, beside a sign-off run (commit 9aa88c4).
 
 `make signoff` rebuilds every result from the committed files to GDS, writes
 the hand-off views (`make views`), and runs `signoff run signoff/psi.toml`
 and then the project's own checks (`tests/signoff.sh`): floorplan targets,
 the targets that sign-off does not judge (`tests/check_targets.py`), grid
 current against the technology LEF (`tests/check_em.py`), the scan shift and
-the four-state reset test on the final netlist, and the clock report. In the
-first full pass the stages took about 1 hour 20 minutes on 8 threads, 36
-minutes of it in detailed routing; the sign-off run's time is in the run
-record "First full pass: clock tree, routing, GDS and sign-off".
+the four-state reset test on the final netlist, and the clock report. It
+ends with FAIL, or with OPEN where every failure, the command's and the
+project's, has a row in `signoff/pending`. In the first full pass the stages
+took about 1 hour 20 minutes on 8 threads, 36 minutes of it in detailed
+routing, and the sign-off run 22 minutes.
 
 Other targets: `make platform`, `synth`, `floorplan`, `place`, `cts`,
 `route`, `eco`, `final` (stages of OpenROAD-flow-scripts with the project's
