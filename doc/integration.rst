@@ -318,33 +318,47 @@ from the same analysis and will be given with the feed points.
 Hand-off views
 --------------
 
+``make views`` writes the views below into ``build/views`` from the final
+database. Each timing view is written by an OpenROAD session of its own,
+since with several corners loaded the fast view takes the slow corner's
+clock-to-output. The timing views come from the final constraints without
+their port drivers (``set_driving_cell``), because the timing model would
+count a port's driver into every arc; apply your own drivers at the top. The
+views carry the block's own clock insertion delay (2.959 ns at
+slow_1p08V_125C in the first full pass); the source latency is yours.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 18 52 30
 
    * - View
      - Contents
-     - Where
+     - File
    * - GDS
      - Layout of the block with the SRAM macros
-     - See the Makefile targets
+     - ``6_final.gds``
    * - LEF
      - Abstract with pins, Metal1 to Metal5 blockages and the TopMetal1
        supply straps
-     - See the Makefile targets
+     - ``psi.lef``
    * - Liberty
-     - Timing model of the block at slow_1p08V_125C and fast_1p32V_m40C
-     - See the Makefile targets
+     - Timing model of the block at slow_1p08V_125C, fast_1p32V_m40C and
+       typ_1p20V_25C
+     - ``psi_slow.lib``, ``psi_fast.lib``, ``psi_typ.lib``
    * - Netlist
      - Verilog netlist after scan insertion and routing
-     - See the Makefile targets
+     - ``6_final.v``
    * - SPEF
      - Extracted parasitics of the routed block
-     - See the Makefile targets
+     - ``6_final.spef``
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
-     - See the Makefile targets
+     - The ``func`` constraints of the final database without port drivers;
+       the source constraints of both modes are ``flow/sdc/psi_func.sdc``
+       and ``flow/sdc/psi_shift.sdc``
+     - ``6_final_views.sdc``
+
+The views of the first full pass come from a block that does not yet meet
+setup, hold or the port register skew (the sign-off pending list); they serve
+to start the top's integration, not to sign it off.
 
 The memory map of the block is in the document "Sebastopol-PSI memory map".
-None of these views has been built yet, because timing closure and routing are
-not yet complete.
