@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.sum $(addprefix $(SCRIPTS)/,post_floorplan.t
                     pins.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl)
 PLACE_INPUTS := $(STAMPS)/floorplan.sum $(SCRIPTS)/post_global_place.tcl $(SCRIPTS)/scan_stitch.tcl \
                 $(SCRIPTS)/place_repair.tcl
-CTS_INPUTS := $(STAMPS)/place.sum $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl sram_clock.tcl clock_nets.tcl)
+CTS_INPUTS := $(STAMPS)/place.sum $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl sram_clock.tcl clock_nets.tcl clock_gates.tcl)
 ROUTE_INPUTS := $(STAMPS)/cts.sum $(SCRIPTS)/pre_global_route.tcl
 ECO_INPUTS := $(STAMPS)/route.sum $(SCRIPTS)/eco.tcl
 FINAL_INPUTS := $(STAMPS)/eco.sum

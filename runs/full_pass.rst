@@ -245,3 +245,59 @@ Diagnosis for the next pass:
   would keep each tree in its channel.
 * Bits 52 to 59 of the low half's registers are placed in channel B, 470 um
   from their pins, which gives the ``rec_data[57]`` output miss.
+
+Next pass: clock gates split by group
+-------------------------------------
+
+``flow/scripts/clock_gates.tcl`` (sourced by the clock tree's entry hook)
+gives a clone of a clock gate, with the gate's own inputs, to the upper group
+of its registers wherever the registers' rows leave a gap of more than 150 um,
+and puts each gate at the centre of its group. On the placed database of the
+full pass it split 13 gates, among them the record builder's four entry
+gates, the record buffer's DOUT gate (128 and 128 registers, 449 um apart)
+and six of the query engine and segment table. It was judged at the clock
+tree and global route in a scratch build; no routed or signed-off run has
+been made with it.
+
+.. list-table:: East port registers against the registers' mean, ``tests/clock_report.py`` on 4_cts.odb (placement parasitics)
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Tree
+     - Corner
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew, all registers (ns)
+   * - full pass (one gate per entry)
+     - slow
+     - -0.281
+     - -0.086
+     - +0.232
+     - 0.646
+   * - gates split
+     - slow
+     - -0.195
+     - -0.165
+     - +0.044
+     - 0.737
+   * - full pass (one gate per entry)
+     - fast
+     - -0.081
+     - +0.084
+     - +0.357
+     - 0.540
+   * - gates split
+     - fast
+     - -0.086
+     - -0.037
+     - -0.004
+     - 0.394
+
+With the split gates the flow's repair after the tree ended at setup
++0.005 ns with 925 hold buffers (1,053 before), and global routing had no
+overflow, with setup +0.006 ns after repair. Hold repair at global route
+started from 514 endpoints (worst -0.284 ns, on ``u_rb_hi_1/A_DIN[35]``) and
+had reached -0.219 ns after 30 rounds when the scratch run was stopped. The
+port register skew that sign-off measures comes from the routed wires, so
+the split is judged only once a routed block has been signed off with it.

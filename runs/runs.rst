@@ -139,6 +139,15 @@ table give the causes and fixes.
      - not run
      - not taken
      - not taken
+   * - Clock gates split by group (scratch build, flow after a841667)
+     - global route, after setup repair
+     - +0.006
+     - 0
+     - not finished (-0.219 when stopped)
+     - 0
+     - not run
+     - not taken
+     - not taken
 
 From the full-pass rows on, clocks are propagated through the built tree.
 The global-route rows use the flow's global-route parasitics; the sign-off

@@ -12,3 +12,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "pre_cts: [llength $::psi_sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Give each group of a gate's registers far from the others a gate of its own
+source $::env(PSI_ROOT)/flow/scripts/clock_gates.tcl

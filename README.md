@@ -87,6 +87,11 @@ no DRC violation, antenna repair, fill, GDS, hand-off views for each corner
 Open, with each item in `signoff/pending`: setup and hold on the routed
 block; slew and capacitance limits; the port register skew and clock pin slew
 of the record builder's gated trees; the cell count against the estimate.
+The flow after the figures' commit splits each clock gate whose registers lie
+in groups more than 150 um apart before the tree is built, for the port
+register skew; it was judged at the clock tree and global route only (run
+record "First full pass: clock tree, routing, GDS and sign-off", section
+"Next pass: clock gates split by group").
 Open without a row: one uninterrupted `make signoff` from a clean checkout
 has not been run yet. The figures come from the stages run one after another
 in one build folder, each redone when the content of its inputs changed, and
