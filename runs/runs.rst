@@ -139,7 +139,7 @@ table give the causes and fixes.
      - not run
      - not taken
      - not taken
-   * - Clock gates split by group (scratch build, flow after a841667)
+   * - Clock gates split by group (scratch build, flow of 86eed19)
      - global route, after setup repair
      - +0.006
      - 0
