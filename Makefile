@@ -41,11 +41,14 @@ FINAL_INPUTS := $(STAMPS)/eco.sum
 # Hash a stage's inputs into its .sum file, which is rewritten only when the hash changes.
 # A stage's .done file keeps the hash that it was built from, and a .sum that matches it
 # again takes its date, so make redoes a stage for changed content and never for a date.
-# Variables set on the command line count as an input of every stage.
+# Variables set on the command line count as an input of every stage. Files inside the
+# checkout are named relative to it, so a checkout elsewhere keeps its stages' hashes.
 define input_hash
 $(shell mkdir -p $(STAMPS) && cd $(ROOT) && \
   hash=$$({ echo '$(MAKEOVERRIDES)'; for file in $(2); do \
-    if [ -f "$$file" ]; then sha256sum "$$file"; else echo "missing $$file"; fi; done; } | sha256sum | cut -d' ' -f1) && \
+    rel=$${file#$(ROOT)/}; \
+    if [ -f "$$file" ]; then echo "$$rel $$(sha256sum < "$$file" | cut -d' ' -f1)"; else echo "missing $$rel"; fi; \
+  done; } | sha256sum | cut -d' ' -f1) && \
   sum=$(STAMPS)/$(1).sum && done=$(STAMPS)/$(1).done && \
   if [ "$$hash" != "$$(cat $$sum 2>/dev/null)" ]; then echo "$$hash" > $$sum; fi && \
   if [ "$$hash" = "$$(cat $$done 2>/dev/null)" ]; then touch -r $$done $$sum; fi)

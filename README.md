@@ -110,9 +110,7 @@ has reached yet); the zoom-0 read of a saturated leaf is not tested; the
 kit's extra DRC rules are left out of the sign-off configuration as at a
 release of this size (they found no marker on the same GDS in an earlier
 whole run, in 100 minutes); the hand-off views are written from the final
-constraints without their port drivers, which the top must apply; the stage
-hashes of the Makefile include the checkout's absolute path, so a checkout at
-another path redoes every stage even with its databases in place.
+constraints without their port drivers, which the top must apply.
 
 ## Building and testing
 
