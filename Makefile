@@ -35,7 +35,7 @@ PLACE_INPUTS := $(STAMPS)/floorplan.sum $(SCRIPTS)/post_global_place.tcl $(SCRIP
                 $(SCRIPTS)/place_repair.tcl
 CTS_INPUTS := $(STAMPS)/place.sum $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl sram_clock.tcl clock_nets.tcl clock_gates.tcl)
 ROUTE_INPUTS := $(STAMPS)/cts.sum $(SCRIPTS)/pre_global_route.tcl
-ECO_INPUTS := $(STAMPS)/route.sum $(SCRIPTS)/eco.tcl
+ECO_INPUTS := $(STAMPS)/route.sum flow/eco.mk $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_parasitics.tcl eco.tcl)
 FINAL_INPUTS := $(STAMPS)/eco.sum
 
 # Hash a stage's inputs into its .sum file, which is rewritten only when the hash changes.
@@ -114,12 +114,22 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done $(call missing,$(RE
 	$(ORFS) do-route
 	cp $< $@
 
-# Last timing fixes on the routed database
+# Last timing fixes on the routed database, in rounds. Each round extracts in a session of
+# its own, then repairs on that extraction and routes the changed nets; the next round
+# measures the routed result. Its settings are in flow/eco.mk.
+include $(ROOT)/flow/eco.mk
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done $(call missing,$(RESULTS)/5_route.odb)
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
-	grep "^eco:" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco.log
-	grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco.log
+	for round in $$(seq 1 $(PSI_ECO_ROUNDS)); do \
+	  PSI_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(ROOT)/$(SCRIPTS)/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_extract_$$round > /dev/null || exit 1; \
+	  grep -q "^eco_extract: done" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco_extract_$$round.log || exit 1; \
+	  PSI_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(ROOT)/$(SCRIPTS)/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_$$round > /dev/null || exit 1; \
+	  sed "s/^eco:/eco round $$round:/" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco_$$round.log | grep "^eco round"; \
+	  grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco_$$round.log || exit 1; \
+	done
+	cp $(RESULTS)/5_4_eco_$(PSI_ECO_ROUNDS).odb $(RESULTS)/5_route.odb
 	cp $< $@
 
 # Fill, final reports and GDS

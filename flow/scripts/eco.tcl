@@ -1,43 +1,23 @@
 # Routed database ECO
 #
-# Loads the routed database, extracts it, and repairs slew, capacitance, setup and hold on
-# the extracted parasitics when any of them fails; then routes the changed nets again.
+# Loads the routed database with the parasitics that eco_extract.tcl extracted from it in a
+# session of its own, and repairs slew, capacitance, setup and hold on them when any of them
+# fails; then routes the changed nets again.
 
 # The design is loaded with the project's constraints alone. The flow's written SDC names
 # its port budgets' reference pins, and with both read the timer crashed in
 # enqueueRefPinInputDelays (signal 11) or stopped with ORD-2018.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PSI_ROOT)/flow/scripts/eco_parasitics.tcl
+read_db $::eco_input
 set ::clock_tree_built 1
 read_sdc $::env(PSI_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Corner parasitics. Sign-off times the slow corner with the extracted capacitance scaled
-# by 1.12 and the fast corner with it scaled by 0.88 (max and min RC). Without the scaling
-# the flow read setup on u_rb_hi_1/A_MEN at -0.33 ns where sign-off read -0.84 ns.
-set cap_scale {slow 1.12 fast 0.88}
-define_process_corner -ext_model_index 0 X
-proc eco_extract {stem} {
-  global cap_scale
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set nominal $::env(RESULTS_DIR)/$stem.spef
-  write_spef $nominal
-  dict for {corner scale} $cap_scale {
-    set source [open $nominal]
-    set text [read $source]
-    close $source
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-      error "eco: no '*C_UNIT 1 PF' line in $nominal"
-    }
-    set scaled $::env(RESULTS_DIR)/${stem}_$corner.spef
-    set sink [open $scaled w]
-    puts -nonewline $sink $text
-    close $sink
-    read_spef -corner $corner $scaled
-  }
-}
+# Corner parasitics, from the extraction session (eco_extract.tcl)
+eco_read_spef $::eco_stem
 
 # Measure the routed timing and the slew and capacitance limits
 proc eco_report {label} {
@@ -51,13 +31,12 @@ proc eco_report {label} {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
   return [list $setup $hold [expr {$slews + $caps}]]
 }
-eco_extract 5_4_eco_before
 lassign [eco_report before] setup hold electrical
 
 # Keep the routed database when nothing fails
 if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
   puts "eco: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::eco_output
   puts "eco: done"
   exit
 }
@@ -78,6 +57,10 @@ foreach net [$block getNets] {
     dict set before [$net getName] [eco_signature $net]
   }
 }
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair on the routed parasitics. Buffer removal is left out: it builds each net's tree
 # from the global routes, and on the first routed database it stopped with RSZ-0074 on
@@ -86,18 +69,44 @@ foreach net [$block getNets] {
 # is, unrepaired, and the log says so.
 remove_fillers
 global_route -start_incremental
+
+# The repairs must estimate each net that they change. With only the extracted parasitics
+# loaded they fell back to wire load models (EST-0027), and the buffers that repair_design
+# put on the reset tree then drove 0.33 pF from sg13g2_buf_1 once routed (recovery slack
+# -1.57 ns). So the global routes become the source of estimates, and the extracted
+# parasitics are read again over them for the nets that nothing changes.
+estimate_parasitics -global_routing
+eco_read_spef $::eco_stem
+eco_report repair
 if {[catch {
   repair_design -verbose
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $::env(PSI_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } message]} {
   puts "eco: repair stopped: [string map {"\n" " "} $message]"
   puts "eco: the routed database is kept unrepaired"
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::eco_input $::eco_output
   puts "eco: done"
   exit
 }
+
+# Legalize the new and resized cells only. Unlocked, the legalizer moved cells up to 229 um
+# on the first routed block, among them buffers of the reset tree, whose rerouted nets then
+# took the reset's recovery slack from +0.36 to -1.57 ns.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked while the new and resized ones are legalized"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Drop the wires of every net whose pins changed or moved
@@ -118,18 +127,16 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental
 
-# Route the changed nets. On the first routed block the detailed router refused the kept
-# wires of 55 nets (DRT-1010, non-orthogonal wire, on nets such as hout_data[26] whose wires
-# read back from the routed database are orthogonal; the cause is not found). Routing every signal net again instead took setup
-# from -0.845 to -1.732 ns (the reset's recovery paths), so the routed database is then kept
-# unrepaired, and the log says so.
+# Route the changed nets, with the other nets' wires kept. The wires are as the router wrote
+# them, since this session has not extracted (eco_extract.tcl says why). If the router stops
+# all the same, the routed database is kept unrepaired, and the log says so.
 proc eco_route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 }
 if {[catch eco_route message]} {
   puts "eco: incremental detailed route stopped: [string map {"\n" " "} $message]"
   puts "eco: the routed database is kept unrepaired"
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::eco_input $::eco_output
   puts "eco: done"
   exit
 }
@@ -145,8 +152,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Measure again on the new wires
-eco_extract 5_4_eco_after
-eco_report after
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::eco_output
+
+# The last round measures again on the new wires, after the database is written, since
+# extraction reorders the wires' encoding. Each earlier round is measured by the next.
+if {$::eco_round == $::env(PSI_ECO_ROUNDS)} {
+  eco_extract ${::eco_stem}_after
+  eco_read_spef ${::eco_stem}_after
+  eco_report after
+}
 puts "eco: done"
