@@ -65,17 +65,24 @@ foreach inst [$block getInsts] {
 # Repair on the routed parasitics. Buffer removal is left out: it builds each net's tree
 # from the global routes, and on the first routed database it stopped with RSZ-0074 on
 # net8450 ("found route to 1 pins, expected 6") with the incremental global route, and with
-# signal 11 without it. If a repair stops all the same, the routed database is kept as it
-# is, unrepaired, and the log says so.
+# signal 11 without it. If a repair stops all the same, the round's input database is kept
+# as its output, and the log says so.
 remove_fillers
 global_route -start_incremental
 
 # The repairs must estimate each net that they change. With only the extracted parasitics
 # loaded they fell back to wire load models (EST-0027), and the buffers that repair_design
 # put on the reset tree then drove 0.33 pF from sg13g2_buf_1 once routed (recovery slack
-# -1.57 ns). So the global routes become the source of estimates, and the extracted
-# parasitics are read again over them for the nets that nothing changes.
-estimate_parasitics -global_routing
+# -1.57 ns). So the first round takes its estimates from the global routes, and later
+# rounds from placement: the database keeps the global routes of the first, which no longer
+# reach every pin of a net that a round changed, and a second round's repair_design stopped
+# there (RSZ-0074, "found route to 4 pins, expected 5"). The extracted parasitics are read
+# again over the estimates for the nets that nothing changes.
+if {$::eco_round == 1} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 eco_read_spef $::eco_stem
 eco_report repair
 if {[catch {
@@ -84,7 +91,7 @@ if {[catch {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } message]} {
   puts "eco: repair stopped: [string map {"\n" " "} $message]"
-  puts "eco: the routed database is kept unrepaired"
+  puts "eco: this round's input database is kept as its output"
   file copy -force $::eco_input $::eco_output
   puts "eco: done"
   exit
@@ -129,13 +136,13 @@ global_route -end_incremental
 
 # Route the changed nets, with the other nets' wires kept. The wires are as the router wrote
 # them, since this session has not extracted (eco_extract.tcl says why). If the router stops
-# all the same, the routed database is kept unrepaired, and the log says so.
+# all the same, the round's input database is kept as its output, and the log says so.
 proc eco_route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 }
 if {[catch eco_route message]} {
   puts "eco: incremental detailed route stopped: [string map {"\n" " "} $message]"
-  puts "eco: the routed database is kept unrepaired"
+  puts "eco: this round's input database is kept as its output"
   file copy -force $::eco_input $::eco_output
   puts "eco: done"
   exit
