@@ -13,14 +13,6 @@
 # to the root net (clknet_0_u_query_engine.count_clk). Each such net's loads are split,
 # west to east, into groups of at most the limit, and each group gets a clock buffer of
 # the tree's own kind at its centre. The legalizer places the buffers after repair.
-#
-# Leaf nets: the tree builder can leave a buffer at an H-tree branch point far from the
-# registers that it drives. In the first full pass with split clock gates, a buffer of
-# u_record_buffer.hold_clk stood 1,190 um from its four registers, whose clock pins then
-# saw 226 ps of slew at the typical corner against the 150 ps limit. Each buffer's loads
-# are grouped (registers within 150 um of one another); the buffer moves to the centre of
-# its first group, its dummy loads with it, and each further group gets a clone of the
-# buffer on the same input net. The fanout split below then mends any parent above 8.
 
 proc psi_split_clock_fanout {limit master_name} {
   set block [ord::get_db_block]
@@ -127,117 +119,7 @@ proc psi_move_gated_roots {max_distance_um} {
   puts "clock_nets: $moved gated root buffers moved to their gates"
 }
 
-proc psi_place_leaf_drivers {gap_um max_distance_um} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set gap [expr {$gap_um * $dbu}]
-  set moved 0
-  set cloned 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set buffer [$driver getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      continue
-    }
-    # Registers and dummy loads; a net that drives other buffers is not a leaf
-    set registers {}
-    set dummies {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match clkload* [$inst getName]]} {
-        lappend dummies $inst
-      } elseif {[[$inst getMaster] isSequential]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend registers [list $x $y $iterm]
-      } else {
-        set leaf 0
-      }
-    }
-    if {!$leaf || [llength $registers] == 0} {
-      continue
-    }
-    # Group the registers: single linkage at the gap
-    set groups {}
-    foreach register $registers {
-      lassign $register x y
-      set joined {}
-      set rest {}
-      foreach group $groups {
-        set near 0
-        foreach member $group {
-          if {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y) <= $gap} {
-            set near 1
-            break
-          }
-        }
-        if {$near} {
-          set joined [concat $joined $group]
-        } else {
-          lappend rest $group
-        }
-      }
-      lappend joined $register
-      set groups [concat $rest [list $joined]]
-    }
-    set index 0
-    foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach member $group {
-        incr sum_x [lindex $member 0]
-        incr sum_y [lindex $member 1]
-      }
-      set centre_x [expr {$sum_x / [llength $group]}]
-      set centre_y [expr {$sum_y / [llength $group]}]
-      if {$index == 0} {
-        lassign [$buffer getLocation] x y
-        set distance [expr {double(abs($centre_x - $x) + abs($centre_y - $y)) / $dbu}]
-        if {$distance > $max_distance_um} {
-          $buffer setLocation $centre_x $centre_y
-          foreach dummy $dummies {
-            $dummy setLocation $centre_x $centre_y
-          }
-          puts [format "clock_nets: %s moved %.1f um to its registers" [$buffer getName] $distance]
-          incr moved
-        }
-      } else {
-        set name "clkleaf_${index}_[$buffer getName]"
-        set clone [odb::dbInst_create $block [$buffer getMaster] $name]
-        $clone setLocation $centre_x $centre_y
-        $clone setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block "${name}_net"]
-        $branch setSigType CLOCK
-        set input_net [[$buffer findITerm A] getNet]
-        [$clone findITerm A] connect $input_net
-        [$clone findITerm X] connect $branch
-        foreach member $group {
-          set iterm [lindex $member 2]
-          $iterm disconnect
-          $iterm connect $branch
-        }
-        puts [format "clock_nets: %s cloned for %d registers at (%.0f, %.0f) um" [$buffer getName] \
-          [llength $group] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
-        incr cloned
-      }
-      incr index
-    }
-  }
-  global_connect
-  puts "clock_nets: $moved leaf buffers moved to their registers, $cloned cloned"
-}
-
 psi_move_gated_roots 50.0
-psi_place_leaf_drivers 150.0 100.0
 psi_split_clock_fanout 8 sg13g2_buf_16
 
 # Timing after the moves
