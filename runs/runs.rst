@@ -148,12 +148,58 @@ table give the causes and fixes.
      - not run
      - not taken
      - not taken
+   * - Clean checkout, ``make signoff``, routed, unrepaired; sign-off (ac48000)
+     - final, sign-off
+     - -1.359
+     - -46.7
+     - -0.065 (slow), -0.056 (fast)
+     - 0
+     - 0 (main rules)
+     - 59.6%
+     - 1,338,641
+   * - Leaf clock buffers moved (flow of 2d22c47), stopped at global route
+     - global route, after repair
+     - +0.001
+     - 0
+     - -0.040 (global-route parasitics)
+     - GRT-0116 after repair
+     - not run
+     - not taken
+     - not taken
+   * - ECO round 1 on the clean checkout's routed block (flow of 653c22e)
+     - ECO
+     - -0.932
+     - -8.69
+     - +0.036
+     - 0
+     - 0 (router)
+     - not taken
+     - not taken
+   * - ECO round 2 (flow of 653c22e)
+     - ECO
+     - -0.466
+     - -1.32
+     - +0.035
+     - 0
+     - 0 (router)
+     - not taken
+     - not taken
+   * - After two ECO rounds; sign-off (0e3bb34)
+     - final, sign-off
+     - -0.466
+     - -1.19
+     - met at every corner (+0.035)
+     - 0
+     - 0 (main rules)
+     - 59.7%
+     - 1,343,115
 
 From the full-pass rows on, clocks are propagated through the built tree.
 The global-route rows use the flow's global-route parasitics; the sign-off
 and ECO rows use the extracted parasitics with sign-off's corner scaling
-(capacitance 1.12 at slow, 0.88 at fast). The record "First full pass: clock tree, routing, GDS and sign-off"
-gives the causes and fixes.
+(capacitance 1.12 at slow, 0.88 at fast). The records "First full pass: clock tree, routing, GDS and sign-off"
+and "Second full pass: a clean checkout, the routed-database ECO, leaf clock
+buffers" give the causes and fixes.
 
 In the 5f2ea60 row the worst clk_smp endpoint is ``u_query_engine.record[47]``,
 a wire across the die from the bank-multiplexer registers in the east

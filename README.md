@@ -11,10 +11,12 @@ flat block in IHP SG13G2 with nine SRAM macros of the new release (the
 withdrawn 1,024x64 shape is replaced by 512x64 banks).
 
 The block is **not signed off**. It has been taken through the whole flow to
-GDS, and `signoff run signoff/psi.toml` has judged the routed block in both
-modes (`func`, `shift`) at the slow, typical and fast corners: the verdict is
-OPEN, with setup, hold, slew and capacitance limits and the port register
-skew and clock slew not met (`signoff/pending`).
+GDS, with two rounds of repair on the routed database, and `signoff run
+signoff/psi.toml` has judged the routed block in both modes (`func`, `shift`)
+at the slow, typical and fast corners: setup misses at five SRAM address and
+enable pins and two record-stream outputs, eleven pins over the capacitance
+limit and 33 register clock pins over the clock slew limit remain open
+(`signoff/pending`); hold, slew, port register skew and everything else pass.
 
 ![Final block](runs/psi_final.png)
 
@@ -24,33 +26,39 @@ pair north, the upper-level macro south, and the rule slices in the west.
 
 ## Targets and results
 
-Figures come from the sign-off run of the first full pass: flow of commit
-9aa88c4 (RTL of commit 5f2ea60) on the routed block, with the routed-database
-ECO kept out, judged by `signoff run signoff/psi.toml --record` (verdict
-SIGNOFF OPEN; run record "First full pass: clock tree, routing, GDS and
-sign-off"), unless a row names another run.
+Figures come from `make signoff` at commit 0e3bb34: the ECO stage's two
+rounds and everything after them ran at that commit; the stages up to
+routing had inputs of the same content as at commit ac48000 (their stage
+hashes matched) and were taken from that commit's clean-checkout build, an
+uninterrupted `make signoff` from an empty `build/` (run record "Second full
+pass: a clean checkout, the routed-database ECO, leaf clock buffers"). That
+`make signoff` ended SIGNOFF FAIL on the `record` check alone, since
+`runs/signoff.csv` still held the first full pass's figures; the figures were
+then recorded with `signoff run signoff/psi.toml --record` on the same final
+database, whose verdict was SIGNOFF OPEN (26 checks passed; slack, clocks and
+electrical open, each with its row). Rows that name another run say so.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off, routed: -0.845 ns (`u_rb_hi_1/A_MEN`), 175 endpoints; output -0.764 ns at `rec_data[57]` | not met |
-| Hold, every corner | met | sign-off, routed: -0.480 ns slow, -0.388 typ, -0.326 fast | not met |
-| Port register skew | 0.5 ns | 1.071 ns slow, 0.890 typ, 0.732 fast (record builder entries) | not met |
-| Clock pin slew at typical | 150 ps | 728 ps on 163 of 10,208 pins | not met |
-| Slew and capacitance limits | Liberty and SDC | 59 slew and 10 capacitance pins over at slow | not met |
+| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off: -0.466 ns at `u_leaf_1/A_ADDR[3]`, 5 endpoints (-1.19 ns in all); output -0.095 ns at `rec_data[58]`, 2 endpoints | not met |
+| Hold, every corner | met | sign-off: met at slow, typical and fast (worst +0.035 ns) | met |
+| Port register skew | 0.5 ns | 0.257 ns | met |
+| Clock pin slew at typical | 150 ps | 222 ps on 33 of 10,208 pins (`hold_record` leaf net) | not met |
+| Slew and capacitance limits | Liberty and SDC | no slew over; capacitance over 300 fF on 11 pins at slow (worst 360.5 fF) | not met |
 | Clock tree fanout | at most 8 | 8 on the final database, antenna diodes aside (`tests/clock_report.py`) | met |
 | Record rate | at most 2.0 cycles per record | 2.0 (bench, workload run) | met |
 | Tree walk | one node per two cycles | 2.0 cycles per node (bench, from the trailer) | met |
 | Pulse-table read latency | at most 4 cycles | 4 (bench, from the trailer) | met |
 | Outline | about 4:3 | die 2,386.56 x 1,787.94 um (1.335) | met |
-| Starting utilization | 53% | 53.2% at the floorplan (59.9% of the core in the final block) | met |
+| Starting utilization | 53% | 53.2% at the floorplan (59.7% of the core in the final block) | met |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` and `tests/check_targets.py` | met |
-| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.146% (1.76 mV) on the worse rail, at the 1,480 feed points | met |
-| Power | reported from the workload run | 100.0 mW (43.8 mW in the clock network) | reported |
+| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.143% (1.72 mV) on the worse rail | met |
+| Power | reported from the workload run | 98.9 mW (42.5 mW in the clock network) | reported |
 | Grid current | DC limits of the technology LEF | `tests/check_em.py` on sign-off's IR report: no segment over | met |
 | DRC, LVS, antennas | clean | no marker (the kit's main rules; extra rules left out as at a release of this size), LVS and antennas pass | met |
 | Scan | eight chains, 0 to 6 on clk_smp, 7 on clk_host | 10,208 scan flops; `tests/scan_shift.py` shifts every chain of the final netlist | met |
 | Reset | no control output unknown after reset | `tests/four_state.py` on the final netlist | met |
-| Cells | about 31,000 | 47,780 logic cells at RULES = 4 (100,095 with ABC's buffers) | over the estimate, see below |
+| Cells | about 31,000 | 47,780 logic cells at RULES = 4 in synthesis (100,095 with ABC's buffers), 48,370 in the final database | over the estimate, see below |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | met |
 | Mutants | 85% of 30, 70% of 20 | 90% of all, 95% of control (four survivors) | met |
 
@@ -62,7 +70,7 @@ cut to move the count.
 ## RTL freeze and outline
 
 The RTL is frozen at commit 5f2ea60, the last commit that changed `rtl/`.
-The runs of the full pass called for no RTL change: their misses are
+The runs of both full passes called for no RTL change: their misses are
 placement, clock-tree and routing-repair problems (run record "First full pass: clock tree, routing, GDS and sign-off").
 A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -80,27 +88,23 @@ its generated cases, the full RTL, the self-checking testbench (12 runs, all
 passing, with the three goal figures), coverage and mutants, both constraint
 modes, the run-time platform without the withdrawn shape and its test, the
 designed floorplan, pins, grid and scan chains, placement with repair, the
-clock tree with the early SRAM clock branch, routing with no overflow and
-no DRC violation, antenna repair, fill, GDS, hand-off views for each corner
-(`make views`), the TopMetal2 feed points of the IR check, and CI.
+clock tree with the early SRAM clock branch and the clock gates split by
+group (port register skew met), routing with no overflow and no DRC
+violation, antenna repair, the routed-database ECO (two rounds of
+extraction, repair and incremental routing), hold at every corner, fill,
+GDS, hand-off views for each corner (`make views`), the TopMetal2 feed points
+of the IR check, one uninterrupted `make signoff` from a clean checkout
+(commit ac48000), and CI.
 
-Open, with each item in `signoff/pending`: setup and hold on the routed
-block; slew and capacitance limits; the port register skew and clock pin slew
-of the record builder's gated trees; the cell count against the estimate.
-The flow after the figures' commit splits each clock gate whose registers lie
-in groups more than 150 um apart before the tree is built, for the port
-register skew; it was judged at the clock tree and global route only (run
-record "First full pass: clock tree, routing, GDS and sign-off", section
-"Next pass: clock gates split by group").
-Open without a row: one uninterrupted `make signoff` from a clean checkout
-has not been run yet. The figures come from the stages run one after another
-in one build folder, each redone when the content of its inputs changed, and
-from the sign-off run on their final database.
-The routed-database ECO repairs the block on its own extraction (setup to
--0.135 ns, hold to the margin), but its changed nets cannot yet be routed
-while the others keep their wires: the router refuses kept wires of 55 nets
-(`DRT-1010`), and routing every net again made setup worse, so the flow keeps
-the routed database unrepaired.
+Open, with each item in `signoff/pending`: setup at five SRAM pins of the
+leaf macros (which are clocked about 0.85 ns early for their input hold) and
+at two `rec_data` outputs whose registers were placed in the wrong channel;
+capacitance on eleven pins, most of them record-buffer registers that drive
+two macros' data pins; the clock pin slew of 33 registers on a leaf net of
+the `hold_record` gated tree, whose buffer the tree builder left 1,190 um
+away (a fix that moved leaf buffers to their registers made global routing
+overflow after repair, and was taken out); the cell count against the
+estimate.
 
 Weaknesses found by the bench, the mutants and the runs, listed in the review
 document, section Results, and in the run records: four surviving mutants
@@ -124,7 +128,8 @@ flow through placement (`make place`), the withdrawn-shape test, the
 floorplan and scan check, the feed-point check and its bad case, the scan
 shift, four-state and targets checks on the placed database, and
 `signoff run --early` on the placed database. From a clean checkout it took
-15 minutes on 15 cores, beside a sign-off run (commit 9aa88c4).
+15 minutes on 15 cores, beside a sign-off run (commit 9aa88c4); at commit
+5e5acf2 CI took 14 minutes 47 seconds.
 
 `make signoff` rebuilds every result from the committed files to GDS, writes
 the hand-off views (`make views`), and runs `signoff run signoff/psi.toml`
@@ -133,9 +138,11 @@ the targets that sign-off does not judge (`tests/check_targets.py`), grid
 current against the technology LEF (`tests/check_em.py`), the scan shift and
 the four-state reset test on the final netlist, and the clock report. It
 ends with FAIL, or with OPEN where every failure, the command's and the
-project's, has a row in `signoff/pending`. In the first full pass the stages
-took about 1 hour 20 minutes on 8 threads, 36 minutes of it in detailed
-routing, and the sign-off run 22 minutes.
+project's, has a row in `signoff/pending`. From a clean checkout (commit
+ac48000) it took about two hours on 8 threads; the ECO stage's two rounds
+take about 45 minutes more, and the sign-off run about 20 minutes. Variables
+set on make's command line count as inputs of every stage, so set
+`FLOW_HOME` and `PDK_ROOT` in the environment, or every stage is redone.
 
 Other targets: `make platform`, `synth`, `floorplan`, `place`, `cts`,
 `route`, `eco`, `final` (stages of OpenROAD-flow-scripts with the project's
