@@ -242,10 +242,10 @@ passed except the listed cell-count miss.
      - clean
      - clean (main rules)
 
-The setup misses left are the leaf macros' address and enable pins, which
-lose the 0.85 ns by which the macros are clocked ahead of the registers for
+The setup misses left are three of the leaf macros' address and enable pins
+(-0.466, -0.349 and -0.292 ns), which lose the 0.85 ns by which the macros are clocked ahead of the registers for
 their input hold, and two outputs of the low record half whose registers the
-placer put in channel B. The capacitance misses are mostly
+placer put in channel B; two registers miss by -0.086 and -0.0003 ns. The capacitance misses are mostly
 ``hold_record`` registers that drive the data pins of both macros of a pair.
 
 Worst path after the ECO (sign-off, func, slow; clock buffers left out)::

@@ -13,8 +13,8 @@ withdrawn 1,024x64 shape is replaced by 512x64 banks).
 The block is **not signed off**. It has been taken through the whole flow to
 GDS, with two rounds of repair on the routed database, and `signoff run
 signoff/psi.toml` has judged the routed block in both modes (`func`, `shift`)
-at the slow, typical and fast corners: setup misses at five SRAM address and
-enable pins and two record-stream outputs, eleven pins over the capacitance
+at the slow, typical and fast corners: setup misses at three address and
+enable pins of the leaf SRAMs, two registers and two record-stream outputs, eleven pins over the capacitance
 limit and 33 register clock pins over the clock slew limit remain open
 (`signoff/pending`); hold, slew, port register skew and everything else pass.
 
@@ -96,9 +96,10 @@ GDS, hand-off views for each corner (`make views`), the TopMetal2 feed points
 of the IR check, one uninterrupted `make signoff` from a clean checkout
 (commit ac48000), and CI.
 
-Open, with each item in `signoff/pending`: setup at five SRAM pins of the
-leaf macros (which are clocked about 0.85 ns early for their input hold) and
-at two `rec_data` outputs whose registers were placed in the wrong channel;
+Open, with each item in `signoff/pending`: setup at three pins of the leaf
+macros (which are clocked about 0.85 ns early for their input hold), at two
+registers (-0.086 ns and -0.0003 ns) and at two `rec_data` outputs whose
+registers were placed in the wrong channel;
 capacitance on eleven pins, most of them record-buffer registers that drive
 two macros' data pins; the clock pin slew of 33 registers on a leaf net of
 the `hold_record` gated tree, whose buffer the tree builder left 1,190 um
