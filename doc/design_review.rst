@@ -258,11 +258,26 @@ These mutants survive:
 * a synchronizer first stage never reset. It reloads from the other domain's
   level at every edge, so the only effect is a cycle's difference within the
   time that the interface leaves open
-* a host-link reset-handshake level stuck at 0. A sample-domain reset sweep
-  with two resets close together did not reach it, and it remains a listed
-  weakness of the bench
-* the control state register never reset. Resets during a partly received
-  command and during a query waiting for the clear did not reach it, and it
+* a host-link reset-handshake level stuck at 0. The host raises its closed
+  level for at least one ``clk_host`` cycle after every sample-domain reset,
+  which closes the sample side again, so the mutant shows only for a
+  ``rst_smp_n`` pulse shorter than about 2.6 ns that ends just before a
+  ``clk_smp`` edge. ``hin_ready`` then rises at the ninth ``clk_host`` edge
+  after release instead of the fifth, which is still inside the 12-cycle
+  bound of the interface. Sweeps of 870 short pulses at every phase, 1,200
+  resets of 0.3 to 26.4 ns and 60 traffic trials gave identical ports. It
+  remains a listed weakness of the bench, and it would need a fixed reopening
+  cycle or a minimum reset width in the interface to be caught
+* the control state register never reset. Every sample-domain reset also
+  sets the host-link closed level, which returns the state register to idle
+  at the first edge after release, and the one flush pulse that is left
+  reaches a query engine that is already in reset. Resets in the reply,
+  arm-wait, query-wait and stream states gave identical ports, and it
   remains a listed weakness of the bench
 
-The testbench does not cover a zoom-0 read of a saturated leaf.
+The saturation run reads a saturated leaf at zoom 0: one pulse every two
+clocks at B = 16 gives leaf 0 more than 32,767 records, and the run checks
+the rows, the ``OFFCHIP`` row and the trailer against the reference model and
+the saturation rules. The check was seen to fail on a leaf count that wraps
+and on one that saturates one record early, and it also fails 12 of the 15
+drawn index, query and record-buffer mutants.

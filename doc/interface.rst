@@ -596,6 +596,10 @@ overlapping level-2 nodes, and below them the overlapping children of every
 non-empty node above the zoom level. A leaf count saturates at 32,767, so a
 leaf with more records returns its first 32,767 only. Each read takes two
 cycles, so walk cycles are twice the reads when the response FIFO never fills.
+Records that are no longer on chip are read too and give no row, so a zoom-0
+query of a full leaf can send no word for up to about 65,000 sample clocks
+(0.57 ms) before its ``OFFCHIP`` row. Host software must allow for this in its
+response time-out.
 Walk cycles run from the cycle in which the first read address is loaded and
 do not count cycles in which the walk waits for room in the response path. The
 record-read latency is counted from the load of the read address to the load

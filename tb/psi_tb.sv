@@ -1474,15 +1474,21 @@ module psi_tb;
     task automatic query_static(int zoom, longint ws, longint we);
       logic [31:0] words[$];
       host_packet rows[$];
-      host_packet want[$];
       host_packet t;
+      query_words(zoom, ws, we, words);
+      host_send(words);
+      collect_query(rows, t);
+      check_static(zoom, ws, we, rows, t);
+    endtask
+
+    // compare rows and trailer with the settled index
+    function automatic void check_static(int zoom, longint ws, longint we, ref host_packet rows[$],
+                                         input host_packet t);
+      host_packet want[$];
       int node_reads;
       int record_reads;
       int offchip_total;
       int shown;
-      query_words(zoom, ws, we, words);
-      host_send(words);
-      collect_query(rows, t);
       image_end.build(rx_rec, rx_rec.size(), armed, arm_a, arm_b);
       expected_rows(zoom, ws, we, rx_rec.size(), want, node_reads, record_reads, offchip_total);
       shown = 0;
@@ -1511,7 +1517,7 @@ module psi_tb;
                     armed ? offchip_total : -1);
       note($sformatf("query zoom %0d [%0d, %0d): %0d rows, trailer%s", zoom, ws, we,
                      rows.size(), t.text()));
-    endtask
+    endfunction
 
     // Query while records arrive: rows are checked against what was seen before and after
     task automatic query_dynamic(int zoom, longint ws, longint we, bit complete = 1'b1,
@@ -2243,9 +2249,127 @@ module psi_tb;
       ready_mode = 0;
     endtask
 
+    // Queue pulses of two words each, the pulse in the second word
+    function automatic void pulse_pairs(int pulses);
+      for (int i = 0; i < pulses; i++) begin
+        wave_flat(wave_base, 24, 0);
+        wave_pulse(wave_base, 200, 1, 6, 1);
+      end
+      wave_flush();
+    endfunction
+
+    // A leaf that takes more records than its 15-bit count holds. At B = 16 leaf 0 spans 65,536
+    // clocks, and one pulse every two clocks from before the arm count to past the leaf's end
+    // gives it 32,768 records, so its stored count saturates at 32,767 and leaf 1 closes it.
+    // The zoom-0 read returns the first 32,767 records only: the leaf's last record is on chip
+    // and still gives no row.
+    task automatic saturated_leaf();
+      int next_leaf_records;
+      longint a;
+      longint last_clock;
+      int queued_to;
+      int first;
+      int leaf_records;
+      int read_limit;
+      int on_chip_from;
+      int record_rows;
+      int beyond;
+      int offchip_rows;
+      int timeout_cycles;
+      logic [31:0] words[$];
+      host_packet rows[$];
+      host_packet t;
+
+      next_leaf_records = 100;
+      note("saturated leaf: one pulse every two clocks on rule 0 across leaf 0, B = 16");
+      smp_reset(5, 1'b0);
+      wait_hin_ready();
+      tolerant = 1'b0;
+      model_active = 1'b1;
+      reg_write(rule_addr(0, REG_LEVELS), {16'h0000, 8'd150, 8'd100});
+      reg_write(ADDR_RULE_ENABLE, 32'h1);
+      reg_write(ADDR_INDEX_SHIFT, 16);
+
+      // start the train ahead of the arm
+      pulse_pairs(1500);
+      arm(a);
+      if (smp_queue.size() == 0) fail("the pulse train ran dry before the arm answered");
+
+      // extend it past the end of leaf 0
+      last_clock = arm_a + (longint'(1) << arm_b) + 2 * next_leaf_records;
+      queued_to = int'(smp_count) + smp_queue.size();
+      if (last_clock > queued_to) pulse_pairs(int'((last_clock - queued_to) / 2) + 1);
+      wave_flat(wave_base, 16 * 4, 0);
+      wave_flush();
+      drain();
+      finish_stream("saturated leaf train");
+      reg_check(rule_addr(0, REG_DROPS), 32'h0);
+
+      // count the records of leaf 0
+      image_end.build(rx_rec, rx_rec.size(), armed, arm_a, arm_b);
+      first = image_end.first[0][0];
+      leaf_records = image_end.count[0][0];
+      note($sformatf("leaf 0: %0d records from sequence %0d, leaf 1: %0d records", leaf_records,
+                     first, image_end.count[0][1]));
+      if (leaf_records <= 32767) begin
+        fail($sformatf("leaf 0 took %0d records, the train must give it more than 32,767",
+                       leaf_records));
+        return;
+      end
+      if (image_end.count[0][1] == 0) fail("no record reached leaf 1, so leaf 0 is still open");
+
+      // Read the whole window. The off-chip records come first and give no row for about 64,000
+      // cycles, so the response time-out is stretched for this query only.
+      note("zoom-0 read of the saturated leaf");
+      query_words(0, 0, WINDOW_ALL, words);
+      timeout_cycles = response_timeout_cycles;
+      response_timeout_cycles = 100000;
+      host_send(words);
+      collect_query(rows, t);
+      response_timeout_cycles = timeout_cycles;
+      check_static(0, 0, WINDOW_ALL, rows, t);
+
+      // check each saturation rule on its own
+      read_limit = first + 32767;
+      on_chip_from = rx_rec.size() - 1024;
+      record_rows = 0;
+      beyond = 0;
+      offchip_rows = 0;
+      foreach (rows[i]) begin
+        int s;
+        s = int'(rows[i].arg()[19:0]);
+        if (rows[i].kind() == RSP_RECORD && s >= first && s < first + leaf_records) begin
+          if (s >= read_limit) beyond++;
+          else record_rows++;
+        end
+        if (rows[i].kind() == RSP_OFFCHIP && rows[i].arg() == 24'd0) begin
+          offchip_rows++;
+          if (rows[i].words.size() != 3 || rows[i].words[1] != 32'(first) ||
+              rows[i].words[2] != {1'b0, 15'd32767, 16'(on_chip_from - first)})
+            fail($sformatf("off-chip row of the saturated leaf%s, expected first %0d, count 32767 and %0d off chip",
+                           rows[i].text(), first, on_chip_from - first));
+        end
+      end
+      if (beyond > 0)
+        fail($sformatf("%0d records past the leaf's first 32,767 gave rows", beyond));
+      if (record_rows != read_limit - on_chip_from)
+        fail($sformatf("saturated leaf gave %0d record rows, its on-chip records among the first 32,767 are %0d",
+                       record_rows, read_limit - on_chip_from));
+      if (offchip_rows != 1) fail($sformatf("saturated leaf gave %0d off-chip rows", offchip_rows));
+      if (t.words.size() == 5 && t.words[2] != 32'(32767 + image_end.count[0][1]))
+        fail($sformatf("trailer record reads %0d, expected 32,767 of leaf 0 and %0d of leaf 1",
+                       t.words[2], image_end.count[0][1]));
+      note($sformatf("saturated leaf: %0d record rows, %0d records off chip, records %0d to %0d on chip and unread",
+                     record_rows, on_chip_from - first, read_limit, first + leaf_records - 1));
+
+      // read the node rows above it
+      for (int zoom = 3; zoom >= 1; zoom--) query_static(zoom, 0, WINDOW_ALL);
+    endtask
+
     task automatic test_saturation();
       run_case("saturation", 1'b1, 1'b1);
       resets_in_dense_traffic();
+      saturated_leaf();
     endtask
 
     // Pulse table at every zoom level for several B values
@@ -3035,7 +3159,8 @@ module psi_tb;
       image_end = new();
       shadow_reset();
       sample_reset_state();
-      limit_ns = ((test_name == "workload" || test_name == "windows") ? 1.5e6 : 1.0e6) *
+      limit_ns = ((test_name == "workload" || test_name == "windows" || test_name == "saturation") ?
+                  1.5e6 : 1.0e6) *
                  period_ns / 8.70;
       void'($value$plusargs("limit_ns=%f", limit_ns));
       note($sformatf("run %s, clk_smp period %0.3f ns, RULES %0d", test_name, period_ns, RULES));
