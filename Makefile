@@ -35,7 +35,7 @@ PLACE_INPUTS := $(STAMPS)/floorplan.sum $(SCRIPTS)/post_global_place.tcl $(SCRIP
                 $(SCRIPTS)/place_repair.tcl
 CTS_INPUTS := $(STAMPS)/place.sum $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl sram_clock.tcl clock_nets.tcl clock_gates.tcl)
 ROUTE_INPUTS := $(STAMPS)/cts.sum $(SCRIPTS)/pre_global_route.tcl
-ECO_INPUTS := $(STAMPS)/route.sum flow/eco.mk $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_parasitics.tcl eco.tcl)
+ECO_INPUTS := $(STAMPS)/route.sum flow/eco.mk $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_parasitics.tcl eco_targets.tcl eco.tcl spef_drop_nets.py)
 FINAL_INPUTS := $(STAMPS)/eco.sum
 
 # Hash a stage's inputs into its .sum file, which is rewritten only when the hash changes.

@@ -1,8 +1,13 @@
 # Routed-database ECO settings (an input of the eco stage only)
 
 # Rounds of extraction, repair and incremental routing
-export PSI_ECO_ROUNDS = 2
+export PSI_ECO_ROUNDS = 3
 
 # Setup margin of the repair. The changed nets are timed on global-route estimates, which
 # on the first block came out up to 0.35 ns short of the routed extraction.
 export PSI_ECO_SETUP_MARGIN = 0.15
+
+# Register clock pin slew at the slow corner above which a net's slow registers get a clock
+# buffer of their own (eco_targets.tcl). The limit is 150 ps at the typical corner, and the
+# slow corner's slews on the routed block were about 1.24 times the typical ones.
+export PSI_ECO_CLOCK_SLEW = 0.16

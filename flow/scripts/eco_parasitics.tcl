@@ -41,3 +41,18 @@ proc eco_read_spef {stem} {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
 }
+
+# Read the corner parasitics without the named nets, which keep the estimates that the
+# session has made for them (spef_drop_nets.py)
+proc eco_read_spef_except {stem nets} {
+  set listing $::env(RESULTS_DIR)/${stem}_changed.txt
+  set sink [open $listing w]
+  puts $sink [join [lsort -unique $nets] "\n"]
+  close $sink
+  dict for {corner scale} $::eco_cap_scale {
+    set source $::env(RESULTS_DIR)/${stem}_$corner.spef
+    set target $::env(RESULTS_DIR)/${stem}_${corner}_kept.spef
+    puts [exec python3 $::env(PSI_ROOT)/flow/scripts/spef_drop_nets.py $source $target $listing]
+    read_spef -corner $corner $target
+  }
+}

@@ -1,0 +1,310 @@
+# Targeted ECO moves
+
+set ::eco_um [[ord::get_db_block] getDbUnitsPerMicron]
+
+# Find a pin's place in microns
+proc eco_pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return {}
+  }
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {double($x) / $::eco_um}] [expr {double($y) / $::eco_um}]]
+}
+
+# Move a point out of macros and hard blockages, to the nearest edge, and into the core
+proc eco_free_point {x y} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  set core [$block getCoreArea]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach box $boxes {
+      set x1 [expr {double([$box xMin]) / $::eco_um - 2.0}]
+      set y1 [expr {double([$box yMin]) / $::eco_um - 2.0}]
+      set x2 [expr {double([$box xMax]) / $::eco_um + 2.0}]
+      set y2 [expr {double([$box yMax]) / $::eco_um + 2.0}]
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        set options [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+          [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+        lassign [lindex [lsort -real -index 0 $options] 0] distance x y
+        set moved 1
+      }
+    }
+    set x [expr {min(max($x, double([$core xMin]) / $::eco_um + 2.0), double([$core xMax]) / $::eco_um - 2.0)}]
+    set y [expr {min(max($y, double([$core yMin]) / $::eco_um + 2.0), double([$core yMax]) / $::eco_um - 2.0)}]
+    if {!$moved} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
+# Insert a buffer between a net's driver and some of its loads (all when none are given).
+# It is made in the database directly, because insert_buffer stopped with EST-0104
+# ("inconsistent parasitics state") with the extraction read.
+set ::eco_new_cells 0
+set ::eco_split_nets {}
+proc eco_insert_buffer {net load_pins master x y} {
+  set block [ord::get_db_block]
+  if {![string match "eco${::eco_round}_net_*" [$net getName]]} {
+    lappend ::eco_split_nets [$net getName]
+  }
+  set loads {}
+  if {$load_pins eq {}} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  } else {
+    set loads $load_pins
+  }
+  incr ::eco_new_cells
+  set name "eco${::eco_round}_buf_$::eco_new_cells"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set new_net [odb::dbNet_create $block "eco${::eco_round}_net_$::eco_new_cells"]
+  if {[$net getSigType] eq "CLOCK"} {
+    $new_net setSigType CLOCK
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $new_net
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $inst setLocation [expr {round($x * $::eco_um)}] [expr {round($y * $::eco_um)}]
+  $inst setPlacementStatus PLACED
+
+  # Time both nets on estimates, not on the old net's extraction
+  foreach db_net [list $net $new_net] {
+    est::estimate_parasitic_net [get_nets [$db_net getName]]
+  }
+  return $name
+}
+
+proc eco_is_delay_cell {inst} {
+  return [string match "sg13g2_dlygate*" [[$inst getMaster] getName]]
+}
+
+# Find the worst hold slack through a cell's output, over every corner
+proc eco_hold_slack {inst_name} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Turn hold delay cells on failing setup paths into buffers where hold allows. Hold repair
+# before routing left such cells on paths into the leaf SRAMs that had about 0.9 ns of
+# hold to spare once routed, and repair_timing never takes one out.
+proc eco_hold_cells {setup_margin hold_margin buffer} {
+  set swapped 0
+  set kept 0
+  set tried [dict create]
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max $setup_margin -sort_by_slack] {
+      set slack [get_property $path_end slack]
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst eq "NULL" || ![eco_is_delay_cell $inst]} {
+          continue
+        }
+        set name [$inst getName]
+        if {![dict exists $tried $name]} {
+          dict set tried $name 1
+          lappend candidates [list $name $slack]
+        }
+      }
+    }
+    if {$candidates eq {}} {
+      break
+    }
+
+    # Swap each cell, and swap it back if hold falls under the margin
+    foreach candidate $candidates {
+      lassign $candidate name slack
+      set inst [[ord::get_db_block] findInst $name]
+      set master [[$inst getMaster] getName]
+      set before [eco_hold_slack $name]
+      replace_cell $name $buffer
+      set after [eco_hold_slack $name]
+      if {$after < $hold_margin} {
+        replace_cell $name $master
+        incr kept
+        puts [format "eco targets: kept %s (%s): hold slack would fall from %.3f to %.3f ns" \
+          $name $master $before $after]
+      } else {
+        incr swapped
+        puts [format "eco targets: %s %s -> %s on a setup path of %.3f ns, hold slack %.3f -> %.3f ns" \
+          $name $master $buffer $slack $before $after]
+      }
+    }
+  }
+  puts "eco targets: $swapped hold delay cells made buffers, $kept kept for hold"
+}
+
+# List the pins over their capacitance limit at a corner, with limit and load as reported
+proc eco_capacitance_violators {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -corner $corner
+  set text [sta::redirect_string_end]
+  set found [dict create]
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      dict set found [lindex $line 0] [list [lindex $line 1] [lindex $line 2]]
+    }
+  }
+  return $found
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Split nets over their capacitance limit: a buffer next to an SRAM output, or halfway to
+# the far group of loads. The repair kept these misses because it timed its own buffers on
+# placement estimates, so each pass here is measured before the next.
+proc eco_split_loads {corner buffer group_radius} {
+  set inserted 0
+  set left {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set violators [eco_capacitance_violators $corner]
+    puts "eco targets: capacitance pass $pass: [dict size $violators] pins over their limit at $corner"
+    set moved 0
+    dict for {name figures} $violators {
+      lassign $figures limit cap
+      set driver [get_pins $name]
+      set net [get_nets -of_objects $driver]
+      set from [eco_pin_xy $driver]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set loads {}
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lappend loads [list [sta::sta_to_db_pin $pin] [eco_pin_xy $pin]]
+      }
+      if {[get_ports -quiet -of_objects $net] ne "" || $loads eq {}} {
+        lappend left $name
+        continue
+      }
+
+      # Buffer an SRAM output outside its keep-out
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lassign [eco_free_point {*}$from] x y
+        eco_insert_buffer [sta::sta_to_db_net $net] {} $buffer $x $y
+        puts [format "eco targets: %s drives %s over %s: buffer at (%.1f, %.1f) for its %d loads" \
+          $name $cap $limit $x $y [llength $loads]]
+        incr inserted
+        incr moved
+        continue
+      }
+
+      # Group the loads around the farthest one
+      set far [lindex [lsort -real -decreasing -index 1 [lmap load $loads {
+        list [lindex $load 0] [eco_distance $from [lindex $load 1]] [lindex $load 1]
+      }]] 0]
+      lassign $far far_pin far_distance far_xy
+      if {$far_distance < 2 * $group_radius} {
+        lappend left $name
+        continue
+      }
+      set group {}
+      set sx 0.0
+      set sy 0.0
+      foreach load $loads {
+        if {[eco_distance $far_xy [lindex $load 1]] <= $group_radius} {
+          lappend group [lindex $load 0]
+          set sx [expr {$sx + [lindex $load 1 0]}]
+          set sy [expr {$sy + [lindex $load 1 1]}]
+        }
+      }
+
+      # Buffer the group halfway
+      set mx [expr {([lindex $from 0] + $sx / [llength $group]) / 2.0}]
+      set my [expr {([lindex $from 1] + $sy / [llength $group]) / 2.0}]
+      lassign [eco_free_point $mx $my] x y
+      if {[llength $group] == [llength $loads]} {
+        eco_insert_buffer [sta::sta_to_db_net $net] {} $buffer $x $y
+      } else {
+        eco_insert_buffer [sta::sta_to_db_net $net] $group $buffer $x $y
+      }
+      puts [format "eco targets: %s drives %s over %s: buffer at (%.1f, %.1f) for %d of %d loads, %.0f um off" \
+        $name $cap $limit $x $y [llength $group] [llength $loads] $far_distance]
+      incr inserted
+      incr moved
+    }
+    if {$moved == 0} {
+      break
+    }
+  }
+  puts "eco targets: $inserted buffers for capacitance; left to the repair: [lsort -unique $left]"
+}
+
+# Give the slow register clock pins of each clock net a buffer at their centroid. The tree
+# builder left some leaf buffers about 1,200 um from their registers. Flip-flops only: a
+# clock gate's clock pin is not a register clock pin, and a buffer ahead of one moved the
+# common clock point of an SRAM's paths.
+proc eco_clock_repeaters {corner threshold buffer} {
+  set by_net [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || ![string match "sg13g2_*df*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $threshold} {
+      dict lappend by_net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] \
+        [list [sta::sta_to_db_pin $pin] $slew]
+    }
+  }
+  set inserted 0
+  dict for {net sinks} $by_net {
+    set sx 0.0
+    set sy 0.0
+    set worst 0.0
+    set pins {}
+    foreach sink $sinks {
+      lassign $sink iterm slew
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + double($x) / $::eco_um}]
+      set sy [expr {$sy + double($y) / $::eco_um}]
+      set worst [expr {max($worst, $slew)}]
+      lappend pins $iterm
+    }
+    lassign [eco_free_point [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]] x y
+    eco_insert_buffer [[ord::get_db_block] findNet $net] $pins $buffer $x $y
+    puts [format "eco targets: clock net %s: %d register pins up to %.3f ns at %s: buffer at (%.1f, %.1f)" \
+      $net [llength $pins] $worst $corner $x $y]
+    incr inserted
+  }
+  puts "eco targets: $inserted clock buffers for clock pin slew"
+}
