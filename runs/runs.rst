@@ -193,13 +193,32 @@ table give the causes and fixes.
      - 0 (main rules)
      - 59.7%
      - 1,343,115
+   * - Targeted ECO moves, scratch round on the block above (flow of f787769)
+     - ECO
+     - -0.152
+     - -0.15
+     - -0.122
+     - 0
+     - not taken
+     - not taken
+     - not taken
+   * - Three ECO rounds with targeted moves; sign-off (f787769)
+     - final, sign-off
+     - +0.0016
+     - 0
+     - met at every corner (+0.022)
+     - 0
+     - 0 (main rules)
+     - 59.7%
+     - 1,343,899
 
 From the full-pass rows on, clocks are propagated through the built tree.
 The global-route rows use the flow's global-route parasitics; the sign-off
 and ECO rows use the extracted parasitics with sign-off's corner scaling
-(capacitance 1.12 at slow, 0.88 at fast). The records "First full pass: clock tree, routing, GDS and sign-off"
-and "Second full pass: a clean checkout, the routed-database ECO, leaf clock
-buffers" give the causes and fixes.
+(capacitance 1.12 at slow, 0.88 at fast). The records "First full pass: clock tree, routing, GDS and sign-off",
+"Second full pass: a clean checkout, the routed-database ECO, leaf clock
+buffers" and "Third pass: targeted ECO moves on the routed block" give the
+causes and fixes.
 
 In the 5f2ea60 row the worst clk_smp endpoint is ``u_query_engine.record[47]``,
 a wire across the die from the bank-multiplexer registers in the east

@@ -1,0 +1,161 @@
+Third pass: targeted ECO moves on the routed block
+=================================================
+
+The second pass left setup at three leaf-SRAM pins (-0.466 ns), eleven pins
+over the capacitance limit and 33 register clock pins over the clock slew
+limit. Reading the worst path and the nets showed three causes that the
+general repair cannot see, and each round of the ECO stage now deals with
+them before it repairs (``flow/scripts/eco_targets.tcl``).
+
+Causes
+------
+
+Hold delay cells on setup paths. The worst path, from
+``u_index_memory.leaf_word_0[29]`` to ``u_leaf_1/A_ADDR[3]``, held four
+``sg13g2_dlygate4sd3_1`` cells (0.73, 0.64, 0.72 and 0.86 ns at the slow
+corner), left there by the hold repair before routing. On the routed block
+the same pin had 0.958 ns of hold slack at the fast corner::
+
+   hold12785/X (sg13g2_dlygate4sd3_1)     0.257    1.886
+   hold12786/X (sg13g2_dlygate4sd3_1)     0.313    2.260
+   u_leaf_1.u_macro/A_ADDR[3]                      2.407 arrival
+                                                   0.958 slack (MET)
+
+``repair_timing`` never takes out a hold cell. The move now turns each delay
+cell on a path within the setup margin into an ``sg13g2_buf_2`` and measures
+the hold slack through it, and swaps it back if that falls under 0.10 ns. On
+the second pass's final block it took setup from -0.466 to -0.097 ns before
+any other change.
+
+Long nets over the capacitance limit. ``hold_record[57]`` drove a buffer
+796 um away in channel B and one beside it (360.5 fF); the ``A_DOUT`` pins of
+the header SRAMs, whose Liberty limit is 64 fF, drove 69 to 75 fF; one
+multiplexer drove a single load 1,100 um away. The repair had buffered such
+nets before, but it timed its buffers on placement estimates, and the routed
+nets came out longer. The move puts an ``sg13g2_buf_4`` halfway to the far
+group of loads (or outside an SRAM's keep-out, next to its output pin) and
+measures again, up to three passes.
+
+Clock pin slew. The leaf buffers of the ``hold_record`` gated tree stand
+about 1,200 um from their registers. The move gives the register clock pins
+over 0.16 ns at the slow corner a clock buffer of their own.
+
+Two tool problems had to be worked round. ``insert_buffer`` stopped with
+``EST-0104`` ("inconsistent parasitics state") on the routed block with its
+extraction read, so the buffers are made in the database directly; the
+estimator was then unusable for the repair (``EST-0104`` again in
+``repair_design``), so after the moves the round estimates every net again
+and reads the extraction over the estimates for every net that the moves did
+not split (``flow/scripts/spef_drop_nets.py``).
+
+Rounds on the clean checkout's routed block
+-------------------------------------------
+
+``make eco`` at commit f787769 ran three rounds (``PSI_ECO_ROUNDS``) on the
+routed database of the clean checkout (commit ac48000, unchanged since). Each
+row is measured on that round's extraction with sign-off's corner scaling;
+the last row is the extraction after round 3.
+
+.. list-table:: ECO rounds at commit f787769 (eight threads)
+   :header-rows: 1
+   :widths: 16 18 18 14 14 20
+
+   * - Round
+     - Setup WNS / TNS
+     - Hold WNS
+     - Slew / cap. pins
+     - Moves
+     - Repair
+   * - 1, before
+     - -1.359 / -48.44 ns
+     - -0.067 ns
+     - 67 / 19
+     - 15 hold cells, 19 splits, 8 clock buffers
+     - 38 + 15 buffers, 66 resized, 16 hold buffers; 832 nets routed again
+   * - 2, before
+     - -0.245 / -1.17 ns
+     - -0.060 ns
+     - 6 / 5
+     - 5 splits, 2 clock buffers
+     - 2 + 2 buffers, 30 resized, 2 hold buffers; 144 nets
+   * - 3, before
+     - -0.219 / -0.39 ns
+     - +0.032 ns
+     - 0 / 3
+     - 3 splits, 2 clock buffers
+     - 2 buffers, 11 resized, 1 hold buffer; 34 nets
+   * - after round 3
+     - -0.005 / -0.005 ns
+     - +0.022 ns
+     - 0 / 1
+     -
+     -
+
+A scratch round on the second pass's final block (six threads) gave -0.152 ns
+of setup and -0.122 ns of hold after routing: one clock buffer for all the
+slow registers of a leaf net still drove 208 fF, because those registers lie
+hundreds of microns apart, and the hold of a scan input between two of them
+(``hold_record[35]`` to ``hold_record[34]``) came out 0.25 ns worse than the
+repair had estimated.
+
+Sign-off after the three rounds (commit f787769)
+------------------------------------------------
+
+``make signoff`` at commit f787769 took the clean checkout's routed database
+(the stage hashes of synthesis to routing matched), ran the three rounds,
+fill, GDS, the views and ``signoff run signoff/psi.toml``. Its verdict was
+``SIGNOFF FAIL`` only because ``slack`` now passed while ``signoff/pending``
+still had a row for it, and because ``record`` still held the second pass's
+figures. With the row taken out and the figures recorded (``signoff run
+signoff/psi.toml --record``) the verdict on the same database is
+``SIGNOFF OPEN``: 27 checks pass, and clocks and electrical stay open.
+
+.. list-table:: Sign-off before and after the targeted moves
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Two rounds (0e3bb34)
+     - Three rounds with targeted moves (f787769)
+   * - Setup, func, slow
+     - -0.466 ns (``u_leaf_1/A_ADDR[3]``), 5 endpoints
+     - +0.107 ns (``node_select[0]`` to ``u_rb_hi_1/A_MEN``)
+   * - Output setup, slow
+     - -0.095 ns (``rec_data[58]``)
+     - +0.0016 ns (``rec_data[29]``)
+   * - Hold, slow / typ / fast
+     - met (+0.035 ns)
+     - +0.083 / +0.053 / +0.022 ns
+   * - Capacitance pins over, slow / typ
+     - 11 / 5 (worst 360.5 fF)
+     - 1 / 0 (``fanout4166/X``, 325.8 fF)
+   * - Clock pin slew, typ
+     - 222 ps on 33 pins
+     - 283 ps on 3 pins (``hold_record[59]``)
+   * - Port register skew, slow
+     - 0.257 ns
+     - 0.225 ns
+   * - Placed cells, utilization
+     - 65,728, 59.7%
+     - 65,787, 59.7%
+   * - Wire length
+     - 4,649,056 um
+     - 4,648,315 um
+   * - Power (workload, typ), IR drop
+     - 98.9 mW, 0.143%
+     - 99.0 mW (42.7 mW clock), 0.143%
+   * - DRC, LVS, antennas
+     - clean (main rules)
+     - clean (main rules)
+
+The bench in that run had the saturated-leaf read of the saturation run, which
+took the netlist simulations from 397 to 440 s.
+
+What is left: ``fanout4166`` is the repair's buffer beside
+``hold_record[57]``, and its net to the channel-A macros' data pins still
+carries 325.8 fF at the slow corner. The three clock pins over the limit are
+registers of a ``hold_record`` leaf net whose clock buffer, put at the
+centroid of registers that lie hundreds of microns apart, drives a long net
+itself. A version that gives each group of slow registers within 60 um a
+buffer of its own was started on the same routed block; its result decides
+whether it replaces the centroid buffer.

@@ -11,12 +11,11 @@ flat block in IHP SG13G2 with nine SRAM macros of the new release (the
 withdrawn 1,024x64 shape is replaced by 512x64 banks).
 
 The block is **not signed off**. It has been taken through the whole flow to
-GDS, with two rounds of repair on the routed database, and `signoff run
+GDS, with three rounds of repair on the routed database, and `signoff run
 signoff/psi.toml` has judged the routed block in both modes (`func`, `shift`)
-at the slow, typical and fast corners: setup misses at three address and
-enable pins of the leaf SRAMs, two registers and two record-stream outputs, eleven pins over the capacitance
-limit and 33 register clock pins over the clock slew limit remain open
-(`signoff/pending`); hold, slew, port register skew and everything else pass.
+at the slow, typical and fast corners: setup and hold are met at every corner,
+and one pin over the capacitance limit and three register clock pins over the
+clock slew limit remain open (`signoff/pending`); everything else passes.
 
 ![Final block](runs/psi_final.png)
 
@@ -26,25 +25,27 @@ pair north, the upper-level macro south, and the rule slices in the west.
 
 ## Targets and results
 
-Figures come from `make signoff` at commit 0e3bb34: the ECO stage's two
+Figures come from `make signoff` at commit f787769: the ECO stage's three
 rounds and everything after them ran at that commit; the stages up to
 routing had inputs of the same content as at commit ac48000 (their stage
 hashes matched) and were taken from that commit's clean-checkout build, an
 uninterrupted `make signoff` from an empty `build/` (run record "Second full
 pass: a clean checkout, the routed-database ECO, leaf clock buffers"). That
-`make signoff` ended SIGNOFF FAIL on the `record` check alone, since
-`runs/signoff.csv` still held the first full pass's figures; the figures were
-then recorded with `signoff run signoff/psi.toml --record` on the same final
-database, whose verdict was SIGNOFF OPEN (26 checks passed; slack, clocks and
-electrical open, each with its row). Rows that name another run say so.
+`make signoff` ended SIGNOFF FAIL, because `slack` passed while
+`signoff/pending` still listed it and `record` still held the second pass's
+figures; with the row taken out and the figures recorded (`signoff run
+signoff/psi.toml --record`) the verdict on the same final database was
+SIGNOFF OPEN (27 checks passed; clocks and electrical open, each with its
+row). Run record "Third pass: targeted ECO moves on the routed block". Rows
+that name another run say so.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off: -0.466 ns at `u_leaf_1/A_ADDR[3]`, 5 endpoints (-1.19 ns in all); output -0.095 ns at `rec_data[58]`, 2 endpoints | not met |
-| Hold, every corner | met | sign-off: met at slow, typical and fast (worst +0.035 ns) | met |
-| Port register skew | 0.5 ns | 0.257 ns | met |
-| Clock pin slew at typical | 150 ps | 222 ps on 33 of 10,208 pins (`hold_record` leaf net) | not met |
-| Slew and capacitance limits | Liberty and SDC | no slew over; capacitance over 300 fF on 11 pins at slow (worst 360.5 fF) | not met |
+| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off: met, +0.107 ns at registers and SRAM pins, +0.0016 ns at `rec_data[29]` | met |
+| Hold, every corner | met | sign-off: met at slow, typical and fast (worst +0.022 ns) | met |
+| Port register skew | 0.5 ns | 0.225 ns | met |
+| Clock pin slew at typical | 150 ps | 283 ps on 3 of 10,208 pins (`hold_record` leaf net) | not met |
+| Slew and capacitance limits | Liberty and SDC | no slew over; capacitance over 300 fF on 1 pin at slow (325.8 fF at `fanout4166/X`) | not met |
 | Clock tree fanout | at most 8 | 8 on the final database, antenna diodes aside (`tests/clock_report.py`) | met |
 | Record rate | at most 2.0 cycles per record | 2.0 (bench, workload run) | met |
 | Tree walk | one node per two cycles | 2.0 cycles per node (bench, from the trailer) | met |
@@ -52,8 +53,8 @@ electrical open, each with its row). Rows that name another run say so.
 | Outline | about 4:3 | die 2,386.56 x 1,787.94 um (1.335) | met |
 | Starting utilization | 53% | 53.2% at the floorplan (59.7% of the core in the final block) | met |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` and `tests/check_targets.py` | met |
-| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.143% (1.72 mV) on the worse rail | met |
-| Power | reported from the workload run | 98.9 mW (42.5 mW in the clock network) | reported |
+| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.143% (1.71 mV) on the worse rail | met |
+| Power | reported from the workload run | 99.0 mW (42.7 mW in the clock network) | reported |
 | Grid current | DC limits of the technology LEF | `tests/check_em.py` on sign-off's IR report: no segment over | met |
 | DRC, LVS, antennas | clean | no marker (the kit's main rules; extra rules left out as at a release of this size), LVS and antennas pass | met |
 | Scan | eight chains, 0 to 6 on clk_smp, 7 on clk_host | 10,208 scan flops; `tests/scan_shift.py` shifts every chain of the final netlist | met |
@@ -90,28 +91,26 @@ modes, the run-time platform without the withdrawn shape and its test, the
 designed floorplan, pins, grid and scan chains, placement with repair, the
 clock tree with the early SRAM clock branch and the clock gates split by
 group (port register skew met), routing with no overflow and no DRC
-violation, antenna repair, the routed-database ECO (two rounds of
-extraction, repair and incremental routing), hold at every corner, fill,
+violation, antenna repair, the routed-database ECO (three rounds of
+extraction, targeted moves, repair and incremental routing), setup and hold
+at every corner in both modes, fill,
 GDS, hand-off views for each corner (`make views`), the TopMetal2 feed points
 of the IR check, one uninterrupted `make signoff` from a clean checkout
 (commit ac48000), and CI.
 
-Open, with each item in `signoff/pending`: setup at three pins of the leaf
-macros (which are clocked about 0.85 ns early for their input hold), at two
-registers (-0.086 ns and -0.0003 ns) and at two `rec_data` outputs whose
-registers were placed in the wrong channel;
-capacitance on eleven pins, most of them record-buffer registers that drive
-two macros' data pins; the clock pin slew of 33 registers on a leaf net of
-the `hold_record` gated tree, whose buffer the tree builder left 1,190 um
-away (a fix that moved leaf buffers to their registers made global routing
-overflow after repair, and was taken out); the cell count against the
-estimate.
+Open, with each item in `signoff/pending`: capacitance on one pin (a repair
+buffer beside a record-buffer register that drives the data pins of the
+channel-A macros, 325.8 fF against 300 fF at the slow corner); the clock pin
+slew of three registers on a leaf net of the `hold_record` gated tree, whose
+registers lie far apart and about 1,200 um from their leaf buffer; the cell
+count against the estimate.
 
 Weaknesses found by the bench, the mutants and the runs, listed in the review
 document, section Results, and in the run records: four surviving mutants
 (two registers whose reset value no port can show, a host-link
-reset-handshake level and the control state register, which no reset test
-has reached yet); the zoom-0 read of a saturated leaf is not tested; the
+reset-handshake level that shows only after a reset pulse shorter than about
+2.6 ns, and the control state register, which every sample-domain reset
+returns to idle through the host-link closed level); the
 kit's extra DRC rules are left out of the sign-off configuration as at a
 release of this size (they found no marker on the same GDS in an earlier
 whole run, in 100 minutes); the hand-off views are written from the final
@@ -140,8 +139,8 @@ current against the technology LEF (`tests/check_em.py`), the scan shift and
 the four-state reset test on the final netlist, and the clock report. It
 ends with FAIL, or with OPEN where every failure, the command's and the
 project's, has a row in `signoff/pending`. From a clean checkout (commit
-ac48000) it took about two hours on 8 threads; the ECO stage's two rounds
-take about 45 minutes more, and the sign-off run about 20 minutes. Variables
+ac48000) it took about two hours on 8 threads; the ECO stage's three rounds
+take about 80 minutes, and the sign-off run about 20 minutes. Variables
 set on make's command line count as inputs of every stage, so set
 `FLOW_HOME` and `PDK_ROOT` in the environment, or every stage is redone.
 
