@@ -269,11 +269,12 @@ proc eco_split_loads {corner buffer group_radius} {
   puts "eco targets: $inserted buffers for capacitance; left to the repair: [lsort -unique $left]"
 }
 
-# Give the slow register clock pins of each clock net a buffer at their centroid. The tree
-# builder left some leaf buffers about 1,200 um from their registers. Flip-flops only: a
-# clock gate's clock pin is not a register clock pin, and a buffer ahead of one moved the
-# common clock point of an SRAM's paths.
-proc eco_clock_repeaters {corner threshold buffer} {
+# Give the slow register clock pins of each clock net buffers of their own, one for each
+# group of them within a radius. The tree builder left some leaf buffers about 1,200 um from
+# registers that lie far apart, and one buffer for all of a net's registers still drove
+# 200 fF. Flip-flops only: a clock gate's clock pin is not a register clock pin, and a
+# buffer ahead of one moved the common clock point of an SRAM's paths.
+proc eco_clock_repeaters {corner threshold buffer radius} {
   set by_net [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -282,29 +283,57 @@ proc eco_clock_repeaters {corner threshold buffer} {
     }
     set slew [get_property $pin slew_max]
     if {$slew > $threshold} {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] ok x y
       dict lappend by_net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] \
-        [list [sta::sta_to_db_pin $pin] $slew]
+        [list $iterm $slew [expr {double($x) / $::eco_um}] [expr {double($y) / $::eco_um}]]
     }
   }
   set inserted 0
   dict for {net sinks} $by_net {
-    set sx 0.0
-    set sy 0.0
-    set worst 0.0
-    set pins {}
-    foreach sink $sinks {
-      lassign $sink iterm slew
-      lassign [$iterm getAvgXY] ok x y
-      set sx [expr {$sx + double($x) / $::eco_um}]
-      set sy [expr {$sy + double($y) / $::eco_um}]
-      set worst [expr {max($worst, $slew)}]
-      lappend pins $iterm
+    set driver_xy {}
+    foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        set driver_xy [list [expr {double($x) / $::eco_um}] [expr {double($y) / $::eco_um}]]
+      }
     }
-    lassign [eco_free_point [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]] x y
-    eco_insert_buffer [[ord::get_db_block] findNet $net] $pins $buffer $x $y
-    puts [format "eco targets: clock net %s: %d register pins up to %.3f ns at %s: buffer at (%.1f, %.1f)" \
-      $net [llength $pins] $worst $corner $x $y]
-    incr inserted
+
+    # Group the sinks around the farthest one left
+    while {$sinks ne {}} {
+      set far [lindex [lsort -real -decreasing -index 0 [lmap sink $sinks {
+        list [eco_distance $driver_xy [lrange $sink 2 3]] {*}$sink
+      }]] 0]
+      set center [lrange $far 3 4]
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        if {[eco_distance $center [lrange $sink 2 3]] <= $radius} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+
+      # Buffer the group at its centroid
+      set sx 0.0
+      set sy 0.0
+      set worst 0.0
+      set pins {}
+      foreach sink $group {
+        lassign $sink iterm slew x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        set worst [expr {max($worst, $slew)}]
+        lappend pins $iterm
+      }
+      lassign [eco_free_point [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]] x y
+      eco_insert_buffer [[ord::get_db_block] findNet $net] $pins $buffer $x $y
+      puts [format "eco targets: clock net %s: %d register pins up to %.3f ns at %s: buffer at (%.1f, %.1f)" \
+        $net [llength $pins] $worst $corner $x $y]
+      incr inserted
+    }
   }
   puts "eco targets: $inserted clock buffers for clock pin slew"
 }
