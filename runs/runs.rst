@@ -211,6 +211,15 @@ table give the causes and fixes.
      - 0 (main rules)
      - 59.7%
      - 1,343,899
+   * - Three ECO rounds, a clock buffer for each register group; sign-off (8749768)
+     - final, sign-off
+     - +0.034
+     - 0
+     - met at every corner (+0.032)
+     - 0
+     - 0 (main rules)
+     - 59.7%
+     - 1,343,986
 
 From the full-pass rows on, clocks are propagated through the built tree.
 The global-route rows use the flow's global-route parasitics; the sign-off

@@ -151,11 +151,57 @@ signoff/psi.toml --record``) the verdict on the same database is
 The bench in that run had the saturated-leaf read of the saturation run, which
 took the netlist simulations from 397 to 440 s.
 
-What is left: ``fanout4166`` is the repair's buffer beside
-``hold_record[57]``, and its net to the channel-A macros' data pins still
-carries 325.8 fF at the slow corner. The three clock pins over the limit are
-registers of a ``hold_record`` leaf net whose clock buffer, put at the
-centroid of registers that lie hundreds of microns apart, drives a long net
-itself. A version that gives each group of slow registers within 60 um a
-buffer of its own was started on the same routed block; its result decides
-whether it replaces the centroid buffer.
+Clock buffers for each group of registers (commit 8749768)
+-----------------------------------------------------------
+
+The three clock pins over the limit in the run above are registers of a
+``hold_record`` leaf net whose ECO clock buffer, put at the centroid of
+registers that lie hundreds of microns apart, drove a long net itself
+(``eco1_buf_20`` drove 208 fF, and the slew at ``hold_record[34]`` stayed
+0.28 ns at the slow corner). The move now groups the slow registers of each
+clock net around the one farthest from the driver, within 60 um, and gives
+each group an ``sg13g2_buf_4`` at its centroid: 16 buffers in round 1 in
+place of 8.
+
+The three rounds ran in a second checkout of the clean build, with the flow
+files of commit 8749768 (its ECO stage hash is that commit's), and
+``make signoff`` was run there at commit 8749768 itself. Its verdict was
+``SIGNOFF OPEN``: 28 checks passed and electrical stays open.
+
+.. list-table:: Sign-off with one clock buffer a net and with one a group
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - One a net (f787769)
+     - One a group (8749768)
+   * - Setup, func, slow
+     - +0.107 ns; output +0.0016 ns (``rec_data[29]``)
+     - +0.141 ns; output +0.034 ns (``rec_data[52]``)
+   * - Hold, slow / typ / fast
+     - +0.083 / +0.053 / +0.022 ns
+     - +0.095 / +0.095 / +0.032 ns
+   * - Clock pin slew, typ
+     - 283 ps on 3 pins
+     - 108 ps at most, none over
+   * - Port register skew, slow
+     - 0.225 ns
+     - 0.248 ns
+   * - Capacitance pins over, slow / typ
+     - 1 / 0 (325.8 fF)
+     - 5 / 1 (worst 344.7 fF on ``_105040_/X``)
+   * - Placed cells, wire length
+     - 65,787, 4,648,315 um
+     - 65,815, 4,647,846 um
+   * - Power, IR drop
+     - 99.0 mW, 0.143%
+     - 99.0 mW (42.6 mW clock), 0.143%
+
+The version with a buffer for each group was kept: it closes the clock
+check, and it leaves capacitance as the only open sign-off item. The five
+pins over their limit are long nets to the record-buffer macros and their
+data registers (``_105040_``, ``fanout9442``, ``fanout4166``,
+``read_latched`` and ``hold_record[54]``); the last round's own repair left or
+made them, and each round has so far split the ones that it measured and
+left a few new ones after routing. A fourth round was not run in this
+session.

@@ -13,9 +13,9 @@ withdrawn 1,024x64 shape is replaced by 512x64 banks).
 The block is **not signed off**. It has been taken through the whole flow to
 GDS, with three rounds of repair on the routed database, and `signoff run
 signoff/psi.toml` has judged the routed block in both modes (`func`, `shift`)
-at the slow, typical and fast corners: setup and hold are met at every corner,
-and one pin over the capacitance limit and three register clock pins over the
-clock slew limit remain open (`signoff/pending`); everything else passes.
+at the slow, typical and fast corners: setup, hold and clock slew are met at
+every corner, and five pins over the capacitance limit remain open
+(`signoff/pending`); everything else passes.
 
 ![Final block](runs/psi_final.png)
 
@@ -25,27 +25,27 @@ pair north, the upper-level macro south, and the rule slices in the west.
 
 ## Targets and results
 
-Figures come from `make signoff` at commit f787769: the ECO stage's three
-rounds and everything after them ran at that commit; the stages up to
-routing had inputs of the same content as at commit ac48000 (their stage
-hashes matched) and were taken from that commit's clean-checkout build, an
-uninterrupted `make signoff` from an empty `build/` (run record "Second full
-pass: a clean checkout, the routed-database ECO, leaf clock buffers"). That
-`make signoff` ended SIGNOFF FAIL, because `slack` passed while
-`signoff/pending` still listed it and `record` still held the second pass's
-figures; with the row taken out and the figures recorded (`signoff run
-signoff/psi.toml --record`) the verdict on the same final database was
-SIGNOFF OPEN (27 checks passed; clocks and electrical open, each with its
-row). Run record "Third pass: targeted ECO moves on the routed block". Rows
-that name another run say so.
+Figures come from `make signoff` at commit 8749768, run in a second
+checkout of the clean build. The stages up to routing had inputs of the same
+content as at commit ac48000 (their stage hashes matched) and come from that
+commit's uninterrupted `make signoff` from an empty `build/` (run record
+"Second full pass: a clean checkout, the routed-database ECO, leaf clock
+buffers"); the ECO stage's three rounds ran with the flow files of commit
+8749768 (the same stage hash), and fill, GDS, the views and the sign-off run
+ran at that commit. Its verdict was SIGNOFF OPEN (28 checks passed,
+electrical open with its row in `signoff/pending`; the lock comparison does
+not apply in a checkout without the locked copy beside it), and the project's
+checks passed except the listed cell count. The figures were then recorded
+with `signoff run signoff/psi.toml --record` on the same database. Run record "Third pass: targeted ECO moves on the routed
+block". Rows that name another run say so.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off: met, +0.107 ns at registers and SRAM pins, +0.0016 ns at `rec_data[29]` | met |
-| Hold, every corner | met | sign-off: met at slow, typical and fast (worst +0.022 ns) | met |
-| Port register skew | 0.5 ns | 0.225 ns | met |
-| Clock pin slew at typical | 150 ps | 283 ps on 3 of 10,208 pins (`hold_record` leaf net) | not met |
-| Slew and capacitance limits | Liberty and SDC | no slew over; capacitance over 300 fF on 1 pin at slow (325.8 fF at `fanout4166/X`) | not met |
+| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off: met, +0.141 ns at registers and SRAM pins, +0.034 ns at `rec_data[52]` | met |
+| Hold, every corner | met | sign-off: met at slow, typical and fast (worst +0.032 ns) | met |
+| Port register skew | 0.5 ns | 0.248 ns | met |
+| Clock pin slew at typical | 150 ps | 108 ps at most on 10,208 pins | met |
+| Slew and capacitance limits | Liberty and SDC | no slew over; capacitance over 300 fF on 5 pins at slow and 1 at typical (worst 344.7 fF at `_105040_/X`) | not met |
 | Clock tree fanout | at most 8 | 8 on the final database, antenna diodes aside (`tests/clock_report.py`) | met |
 | Record rate | at most 2.0 cycles per record | 2.0 (bench, workload run) | met |
 | Tree walk | one node per two cycles | 2.0 cycles per node (bench, from the trailer) | met |
@@ -54,7 +54,7 @@ that name another run say so.
 | Starting utilization | 53% | 53.2% at the floorplan (59.7% of the core in the final block) | met |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` and `tests/check_targets.py` | met |
 | Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.143% (1.71 mV) on the worse rail | met |
-| Power | reported from the workload run | 99.0 mW (42.7 mW in the clock network) | reported |
+| Power | reported from the workload run | 99.0 mW (42.6 mW in the clock network) | reported |
 | Grid current | DC limits of the technology LEF | `tests/check_em.py` on sign-off's IR report: no segment over | met |
 | DRC, LVS, antennas | clean | no marker (the kit's main rules; extra rules left out as at a release of this size), LVS and antennas pass | met |
 | Scan | eight chains, 0 to 6 on clk_smp, 7 on clk_host | 10,208 scan flops; `tests/scan_shift.py` shifts every chain of the final netlist | met |
@@ -92,18 +92,16 @@ designed floorplan, pins, grid and scan chains, placement with repair, the
 clock tree with the early SRAM clock branch and the clock gates split by
 group (port register skew met), routing with no overflow and no DRC
 violation, antenna repair, the routed-database ECO (three rounds of
-extraction, targeted moves, repair and incremental routing), setup and hold
-at every corner in both modes, fill,
+extraction, targeted moves, repair and incremental routing), setup, hold and
+clock pin slew at every corner in both modes, fill,
 GDS, hand-off views for each corner (`make views`), the TopMetal2 feed points
 of the IR check, one uninterrupted `make signoff` from a clean checkout
 (commit ac48000), and CI.
 
-Open, with each item in `signoff/pending`: capacitance on one pin (a repair
-buffer beside a record-buffer register that drives the data pins of the
-channel-A macros, 325.8 fF against 300 fF at the slow corner); the clock pin
-slew of three registers on a leaf net of the `hold_record` gated tree, whose
-registers lie far apart and about 1,200 um from their leaf buffer; the cell
-count against the estimate.
+Open, with each item in `signoff/pending`: capacitance on five pins at the
+slow corner and one at the typical corner (worst 344.7 fF against 300 fF),
+long nets to the record-buffer macros and their data registers that the last
+ECO round's own repair left or made; the cell count against the estimate.
 
 Weaknesses found by the bench, the mutants and the runs, listed in the review
 document, section Results, and in the run records: four surviving mutants
