@@ -11,3 +11,8 @@ export PSI_ECO_SETUP_MARGIN = 0.15
 # buffer of their own (eco_targets.tcl). The limit is 150 ps at the typical corner, and the
 # slow corner's slews on the routed block were about 1.24 times the typical ones.
 export PSI_ECO_CLOCK_SLEW = 0.16
+
+# Share of its capacitance limit above which a standard-cell driver is given the next larger
+# drive (eco_targets.tcl). After each round's routing, loads came out up to 15% above the
+# estimates that the round had repaired on.
+export PSI_ECO_CAP_SHARE = 0.85

@@ -192,6 +192,89 @@ proc eco_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# List the pins whose load is above a share of their capacitance limit at a corner, with
+# limit and load as reported, from the highest share down
+proc eco_capacitance_near {corner share} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 400 -corner $corner -digits 4
+  set text [sta::redirect_string_end]
+  set found [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> pin limit cap]} {
+      if {$limit > 0.0 && $cap > $share * $limit} {
+        dict set found $pin [list $limit $cap]
+      }
+    }
+  }
+  return $found
+}
+
+# Give a standard-cell driver whose load is above a share of its capacitance limit the next
+# larger drive of its function. Each round's own repair timed its new and moved nets on
+# estimates, and after routing the same drivers came back a few percent over the limit,
+# since the buffers that eco_split_loads put on their far loads left them long nets; and
+# the router's repairs moved neighbouring wires too. A larger drive has twice the limit. A
+# cell whose hold slack would fall under the margin keeps its drive.
+proc eco_resize_drivers {corner share hold_margin} {
+  set block [ord::get_db_block]
+  set dont_use {}
+  if {[info exists ::env(DONT_USE_CELLS)]} {
+    set dont_use $::env(DONT_USE_CELLS)
+  }
+  set resized 0
+  set kept 0
+  dict for {name figures} [eco_capacitance_near $corner $share] {
+    lassign $figures limit cap
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] eq "BLOCK" || ![regexp {^(sg13g2_.+_)([0-9]+)$} $master -> stem drive]} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set larger {}
+    foreach lib_cell [get_lib_cells */${stem}*] {
+      set candidate [get_name $lib_cell]
+      if {[regexp "^${stem}(\[0-9\]+)\$" $candidate -> size] && $size > $drive} {
+        set excluded 0
+        foreach pattern $dont_use {
+          if {[string match $pattern $candidate]} {
+            set excluded 1
+          }
+        }
+        if {!$excluded && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+          lappend larger [list $size $candidate]
+        }
+      }
+    }
+    if {$larger eq {}} {
+      puts [format "eco targets: %s drives %s of %s; %s has no larger drive" $name $cap $limit $master]
+      continue
+    }
+    set target [lindex [lsort -integer -index 0 $larger] 0 1]
+    set cell_name [$inst getName]
+    set before [eco_hold_slack $cell_name]
+    replace_cell $cell_name $target
+    set after [eco_hold_slack $cell_name]
+    if {$after < $hold_margin && $after < $before} {
+      replace_cell $cell_name $master
+      incr kept
+      puts [format "eco targets: kept %s (%s) driving %s of %s: hold slack would fall from %.3f to %.3f ns" \
+        $cell_name $master $cap $limit $before $after]
+    } else {
+      incr resized
+      puts [format "eco targets: %s drives %s of %s: %s -> %s, hold slack %.3f -> %.3f ns" \
+        $name $cap $limit $master $target $before $after]
+    }
+  }
+  puts "eco targets: $resized drivers given a larger drive for capacitance, $kept kept for hold"
+}
+
 # Split nets over their capacitance limit: a buffer next to an SRAM output, or halfway to
 # the far group of loads. The repair kept these misses because it timed its own buffers on
 # placement estimates, so each pass here is measured before the next.
