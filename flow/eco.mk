@@ -13,6 +13,6 @@ export PSI_ECO_SETUP_MARGIN = 0.15
 export PSI_ECO_CLOCK_SLEW = 0.16
 
 # Share of its capacitance limit above which a standard-cell driver is given the next larger
-# drive (eco_targets.tcl). After each round's routing, loads came out up to 15% above the
-# estimates that the round had repaired on.
+# drive, and an SRAM output a buffer (eco_targets.tcl). After each round's routing, loads
+# came out up to 15% above the estimates that the round had repaired on.
 export PSI_ECO_CAP_SHARE = 0.85

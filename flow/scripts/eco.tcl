@@ -90,7 +90,7 @@ if {[catch {
   # Make the targeted moves, then the general repair
   eco_hold_cells $::env(PSI_ECO_SETUP_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}] sg13g2_buf_2
   eco_resize_drivers slow $::env(PSI_ECO_CAP_SHARE) [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
-  eco_split_loads slow sg13g2_buf_4 150
+  eco_split_loads slow sg13g2_buf_4 150 $::env(PSI_ECO_CAP_SHARE)
   eco_clock_repeaters slow $::env(PSI_ECO_CLOCK_SLEW) sg13g2_buf_4 60
   # Estimate again after the database edits and the resized cells, which left the estimator
   # unusable for the repair (EST-0104; a round that resized cells but split no net stopped

@@ -277,13 +277,22 @@ proc eco_resize_drivers {corner share hold_margin} {
 
 # Split nets over their capacitance limit: a buffer next to an SRAM output, or halfway to
 # the far group of loads. The repair kept these misses because it timed its own buffers on
-# placement estimates, so each pass here is measured before the next.
-proc eco_split_loads {corner buffer group_radius} {
+# placement estimates, so each pass here is measured before the next. An SRAM output has
+# no larger drive, so one whose load is above the share of its limit is buffered as well:
+# sign-off found u_index_memory.u_upper.u_macro/A_DOUT[14] at 64.46 fF against 64 fF
+# after the last round had measured it under the limit, a single long wire to its register.
+proc eco_split_loads {corner buffer group_radius share} {
   set inserted 0
   set left {}
   for {set pass 1} {$pass <= 3} {incr pass} {
     set violators [eco_capacitance_violators $corner]
-    puts "eco targets: capacitance pass $pass: [dict size $violators] pins over their limit at $corner"
+    dict for {name figures} [eco_capacitance_near $corner $share] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+      if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK" && ![dict exists $violators $name]} {
+        dict set violators $name $figures
+      }
+    }
+    puts "eco targets: capacitance pass $pass: [dict size $violators] pins over their limit, or SRAM outputs over $share of it, at $corner"
     set moved 0
     dict for {name figures} $violators {
       lassign $figures limit cap
