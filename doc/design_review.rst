@@ -180,7 +180,8 @@ and sign-off's crossings check passes on the routed block.
        completes a word already offered on ``hout_*``, and clears its own half
        on its own clock. The ports reopen when both halves have cleared.
      - resets, crossings check
-     - resets pass. The crossings check is not yet run
+     - resets pass; sign-off's crossings check passes on the routed block
+       (run records of the full passes)
    * - C4
      - A record overwritten between the sequence check and the read passed
        both checks. The record accepted at the edge that loads the read
