@@ -16,3 +16,9 @@ export PSI_ECO_CLOCK_SLEW = 0.16
 # drive, and an SRAM output a buffer (eco_targets.tcl). After each round's routing, loads
 # came out up to 15% above the estimates that the round had repaired on.
 export PSI_ECO_CAP_SHARE = 0.85
+
+# Slew margin of the repair, in percent of each pin's limit. Sign-off of commit cd6ff8a read
+# 2.500 ns against 2.507 ns at _098275_/B1 at the slow corner, the end of an 800 um net
+# that an X1 NAND3 (no larger drive in the library) drives; a margin lets the repair buffer
+# such a net before routing moves its neighbours.
+export PSI_ECO_SLEW_MARGIN = 10

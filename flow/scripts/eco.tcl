@@ -98,7 +98,7 @@ if {[catch {
   estimate_parasitics -placement
   eco_read_spef_except $::eco_stem $::eco_split_nets
   eco_report targets
-  repair_design -verbose
+  repair_design -slew_margin $::env(PSI_ECO_SLEW_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(PSI_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } message]} {
