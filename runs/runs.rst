@@ -220,6 +220,24 @@ table give the causes and fixes.
      - 0 (main rules)
      - 59.7%
      - 1,343,986
+   * - Larger drives for loaded nets, clean build; sign-off (cd6ff8a)
+     - final, sign-off
+     - +0.054
+     - 0
+     - met at every corner (+0.036)
+     - 0
+     - 0 (main rules)
+     - 59.7%
+     - 1,343,700
+   * - SRAM output buffers, 10% slew margin; sign-off PASS (024e359, db17a9a)
+     - final, sign-off
+     - +0.011
+     - 0
+     - met at every corner (+0.034)
+     - 0
+     - 0 (main rules)
+     - 59.8%
+     - 1,344,200
 
 From the full-pass rows on, clocks are propagated through the built tree.
 The global-route rows use the flow's global-route parasitics; the sign-off

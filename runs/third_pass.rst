@@ -205,3 +205,100 @@ data registers (``_105040_``, ``fanout9442``, ``fanout4166``,
 made them, and each round has so far split the ones that it measured and
 left a few new ones after routing. A fourth round was not run in this
 session.
+
+Larger drives, SRAM output buffers and a slew margin (commits cd6ff8a to db17a9a)
+--------------------------------------------------------------------------------
+
+The five capacitance misses of commit 8749768 were all X1 drivers
+(``_105040_`` ``sg13g2_mux2_1``, ``fanout9442`` and ``fanout4166``
+``sg13g2_buf_1``, ``read_latched`` and ``hold_record[54]``
+``sg13g2_sdfrbpq_1``). Each round had split the nets that it measured over
+the limit and put the split buffers at the macro edge, which left long driver
+nets, and after the round's routing the same kind of driver came back a few
+percent over 300 fF. Commit cd6ff8a gives each standard-cell driver above 85%
+of its limit the next larger drive of its function in every round (kept where
+hold slack would fall under the margin), and estimates parasitics again after
+the targeted moves in every round: before, a round that resized cells but
+split no net stopped with EST-0104.
+
+``make signoff`` at commit cd6ff8a, from an empty ``build/`` on a new
+machine, gave ``SIGNOFF OPEN`` with one pin left:
+
+::
+
+    OPEN  electrical   17 of 19 items passed
+      fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+        u_index_memory.u_upper.u_macro/A_DOUT[14] 64.46 fF (at most 64)
+
+That pin drives one register over a long wire, and the last round had
+measured it under the limit. The same run's slew passed with 0.3% to spare:
+2.500 ns against 2.507 ns at ``_098275_/B1``, an 800 um net of an X1 NAND3
+(``_098273_``, 0.166 pF before the slow corner's scaling), a cell with no
+larger drive. Two fixes went into the next run: commit 3b9d1b5 buffers each
+SRAM output above 85% of its limit next to its macro (17 buffers in round 1),
+and commit 024e359 runs the rounds' ``repair_design`` with a 10% slew margin
+(35 slew repairs in round 1 in place of 12). The ECO stage and everything
+after it were run again from the same routed database; the earlier stages'
+hashes did not change.
+
+``make signoff`` at commit 024e359 found nothing over a limit; its only
+failure was the pending row of the closed item (``nothing fails under the
+pending row psi:electrical: remove the row``). With the row removed (commit
+db17a9a), ``signoff run signoff/psi.toml --record`` on the same database
+gave ``SIGNOFF PASS psi: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record``. The project's checks of the ``make signoff`` run passed,
+except the listed cell count.
+
+.. list-table:: Sign-off of the last three ECO versions
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - 8749768
+     - cd6ff8a
+     - 024e359 (db17a9a)
+   * - ECO round 3, project's view after routing
+     - not kept
+     - setup +0.048 ns, hold +0.036 ns, none over
+     - setup +0.011 ns, hold +0.034 ns, none over
+   * - Setup, func, slow: registers / output
+     - +0.141 / +0.034 ns
+     - +0.157 / +0.054 ns
+     - +0.011 / +0.023 ns
+   * - Hold, slow / typ / fast
+     - +0.095 / +0.095 / +0.032 ns
+     - +0.074 / +0.085 / +0.036 ns
+     - +0.076 / +0.086 / +0.034 ns
+   * - Capacitance, slow
+     - 5 pins over (worst 344.7 fF)
+     - 1 pin over (SRAM output 64.46 of 64 fF)
+     - none over (worst SRAM output 53.17 of 64 fF)
+   * - Slew, slow
+     - none over
+     - none over (2.500 of 2.507 ns)
+     - none over (worst SRAM input 0.522 of 0.595 ns)
+   * - Port register skew, slow, clk_smp
+     - 0.248 ns
+     - 0.235 ns
+     - 0.256 ns
+   * - Clock pin slew, typ
+     - 108 ps
+     - 108 ps
+     - 108 ps
+   * - Cell area, wire length
+     - 1,343,986 um2, 4,647,846 um
+     - 1,343,700 um2, 4,650,400 um
+     - 1,344,200 um2, 4,650,970 um
+   * - Power (clock), IR drop
+     - 99.0 (42.6) mW, 0.143%
+     - 98.9 (42.6) mW, 0.143%
+     - 99.0 (42.6) mW, 0.143%
+   * - Verdict
+     - OPEN, electrical
+     - OPEN, electrical
+     - PASS
+
+The setup margin at the slow corner is now thin: +0.011 ns from
+``u_segment_table.open_segment[0]`` to ``u_query_engine.record[103]``. Why
+this run left less than the one before was not traced. The path is met, and
+it is the first place to look after any later change.

@@ -10,12 +10,12 @@ them on chip, and answers zoomed pulse-table queries from the host. It is one
 flat block in IHP SG13G2 with nine SRAM macros of the new release (the
 withdrawn 1,024x64 shape is replaced by 512x64 banks).
 
-The block is **not signed off**. It has been taken through the whole flow to
-GDS, with three rounds of repair on the routed database, and `signoff run
-signoff/psi.toml` has judged the routed block in both modes (`func`, `shift`)
-at the slow, typical and fast corners: setup, hold and clock slew are met at
-every corner, and five pins over the capacitance limit remain open
-(`signoff/pending`); everything else passes.
+The block is **signed off**: `signoff run signoff/psi.toml` gives SIGNOFF
+PASS on the routed block (commit db17a9a), judged in both modes (`func`,
+`shift`) at the slow, typical and fast corners after three rounds of repair
+on the routed database. One target of the requirements stays open: the cell
+count, which is over the estimate at the lowest accepted number of rules
+(`signoff/pending`, section Targets and results).
 
 ![Final block](runs/psi_final.png)
 
@@ -25,33 +25,33 @@ pair north, the upper-level macro south, and the rule slices in the west.
 
 ## Targets and results
 
-Figures come from `make signoff` at commit 8749768, run in a second
-checkout of the clean build. The stages up to routing had inputs of the same
-content as at commit ac48000 (their stage hashes matched) and come from that
-commit's uninterrupted `make signoff` from an empty `build/` (run record
-"Second full pass: a clean checkout, the routed-database ECO, leaf clock
-buffers"); the ECO stage's three rounds ran with the flow files of commit
-8749768 (the same stage hash), and fill, GDS, the views and the sign-off run
-ran at that commit. Its verdict was SIGNOFF OPEN (28 checks passed,
-electrical open with its row in `signoff/pending`; the lock comparison does
-not apply in a checkout without the locked copy beside it), and the project's
-checks passed except the listed cell count. The figures were then recorded
-with `signoff run signoff/psi.toml --record` on the same database. Run record "Third pass: targeted ECO moves on the routed
-block". Rows that name another run say so.
+Figures come from `make signoff` at commit 024e359. The stages up to
+routing come from `make signoff` at commit cd6ff8a from an empty `build/` on
+a new machine (their stage hashes are the same at 024e359); the ECO stage's
+three rounds, fill, GDS, the views and the sign-off run ran at commit
+024e359. Its only failure was the pending row of the electrical item, which
+nothing failed under any more; with that row removed (commit db17a9a),
+`signoff run signoff/psi.toml --record` on the same database gave SIGNOFF
+PASS (29 checks passed; the lock comparison does not apply in a checkout
+without the locked copy beside it) and recorded `runs/signoff.csv`. The
+project's checks of that `make signoff` run passed except the listed cell
+count. Run record "Third pass: targeted ECO moves on the routed block",
+section "Larger drives, SRAM output buffers and a slew margin". Rows that
+name another run say so.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off: met, +0.141 ns at registers and SRAM pins, +0.034 ns at `rec_data[52]` | met |
-| Hold, every corner | met | sign-off: met at slow, typical and fast (worst +0.032 ns) | met |
-| Port register skew | 0.5 ns | 0.248 ns | met |
+| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off: met, +0.011 ns at registers and SRAM pins (`u_query_engine.record[103]`), +0.023 ns at `rec_data[52]` | met, thin margin |
+| Hold, every corner | met | sign-off: met at slow, typical and fast (worst +0.034 ns, fast) | met |
+| Port register skew | 0.5 ns | 0.256 ns (clk_smp, slow) | met |
 | Clock pin slew at typical | 150 ps | 108 ps at most on 10,208 pins | met |
-| Slew and capacitance limits | Liberty and SDC | no slew over; capacitance over 300 fF on 5 pins at slow and 1 at typical (worst 344.7 fF at `_105040_/X`) | not met |
+| Slew and capacitance limits | Liberty and SDC | none over at any corner; worst capacitance 53.17 of 64 fF (SRAM output), worst slew 0.522 of 0.595 ns (SRAM input), slow | met |
 | Clock tree fanout | at most 8 | 8 on the final database, antenna diodes aside (`tests/clock_report.py`) | met |
 | Record rate | at most 2.0 cycles per record | 2.0 (bench, workload run) | met |
 | Tree walk | one node per two cycles | 2.0 cycles per node (bench, from the trailer) | met |
 | Pulse-table read latency | at most 4 cycles | 4 (bench, from the trailer) | met |
 | Outline | about 4:3 | die 2,386.56 x 1,787.94 um (1.335) | met |
-| Starting utilization | 53% | 53.2% at the floorplan (59.7% of the core in the final block) | met |
+| Starting utilization | 53% | 53.2% at the floorplan (59.8% of the core in the final block) | met |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` and `tests/check_targets.py` | met |
 | Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.143% (1.71 mV) on the worse rail | met |
 | Power | reported from the workload run | 99.0 mW (42.6 mW in the clock network) | reported |
@@ -92,24 +92,26 @@ designed floorplan, pins, grid and scan chains, placement with repair, the
 clock tree with the early SRAM clock branch and the clock gates split by
 group (port register skew met), routing with no overflow and no DRC
 violation, antenna repair, the routed-database ECO (three rounds of
-extraction, targeted moves, repair and incremental routing), setup, hold and
-clock pin slew at every corner in both modes, fill,
+extraction, targeted moves, repair and incremental routing), setup, hold,
+clock pin slew, and the slew and capacitance limits at every corner in both
+modes, fill,
 GDS, hand-off views for each corner (`make views`), the TopMetal2 feed points
-of the IR check, one uninterrupted `make signoff` from a clean checkout
-(commit ac48000), and CI.
+of the IR check, uninterrupted `make signoff` runs from an empty `build/`
+(commits ac48000 and cd6ff8a), SIGNOFF PASS (commit db17a9a), and CI.
 
-Open, with each item in `signoff/pending`: capacitance on five pins at the
-slow corner and one at the typical corner (worst 344.7 fF against 300 fF),
-long nets to the record-buffer macros and their data registers that the last
-ECO round's own repair left or made; the cell count against the estimate.
+Open, with its row in `signoff/pending`: the cell count against the
+estimate (a project check; sign-off's own size check passes). No sign-off
+check is open, and no row of `signoff/pending` names one.
 
 Weaknesses found by the bench, the mutants and the runs, listed in the review
 document, section Results, and in the run records: four surviving mutants
 (two registers whose reset value no port can show, a host-link
 reset-handshake level that shows only after a reset pulse shorter than about
 2.6 ns, and the control state register, which every sample-domain reset
-returns to idle through the host-link closed level); the
-kit's extra DRC rules are left out of the sign-off configuration as at a
+returns to idle through the host-link closed level); setup at the slow
+corner is met by only +0.011 ns (`u_segment_table.open_segment[0]` to
+`u_query_engine.record[103]`), so any later change needs its timing looked
+at first; the kit's extra DRC rules are left out of the sign-off configuration as at a
 release of this size (they found no marker on the same GDS in an earlier
 whole run, in 100 minutes); the hand-off views are written from the final
 constraints without their port drivers, which the top must apply.
@@ -127,7 +129,8 @@ floorplan and scan check, the feed-point check and its bad case, the scan
 shift, four-state and targets checks on the placed database, and
 `signoff run --early` on the placed database. From a clean checkout it took
 15 minutes on 15 cores, beside a sign-off run (commit 9aa88c4); at commit
-5e5acf2 CI took 14 minutes 47 seconds.
+5e5acf2 CI took 14 minutes 47 seconds, and at commit db17a9a 16 minutes 36
+seconds, beside a sign-off run.
 
 `make signoff` rebuilds every result from the committed files to GDS, writes
 the hand-off views (`make views`), and runs `signoff run signoff/psi.toml`
@@ -137,8 +140,10 @@ current against the technology LEF (`tests/check_em.py`), the scan shift and
 the four-state reset test on the final netlist, and the clock report. It
 ends with FAIL, or with OPEN where every failure, the command's and the
 project's, has a row in `signoff/pending`. From a clean checkout (commit
-ac48000) it took about two hours on 8 threads; the ECO stage's three rounds
-take about 80 minutes, and the sign-off run about 20 minutes. Variables
+ac48000) it took about two hours on 8 threads; at commit cd6ff8a, on another
+machine, it took 3 hours 40 minutes (routing alone about 2 hours), of which
+the ECO stage's three rounds took about an hour and the sign-off run about
+20 minutes. Variables
 set on make's command line count as inputs of every stage, so set
 `FLOW_HOME` and `PDK_ROOT` in the environment, or every stage is redone.
 
