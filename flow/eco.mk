@@ -1,7 +1,9 @@
 # Routed-database ECO settings (an input of the eco stage only)
 
-# Rounds of extraction, repair and incremental routing
-export PSI_ECO_ROUNDS = 3
+# Rounds of extraction, repair and incremental routing. Sign-off of commit 024e359, after
+# three, met setup by 0.011 ns; a fourth round with the slow-stage moves (PSI_ECO_WEAK_SLEW)
+# measured +0.148 ns on the same database.
+export PSI_ECO_ROUNDS = 4
 
 # Setup margin of the repair. The changed nets are timed on global-route estimates, which
 # on the first block came out up to 0.35 ns short of the routed extraction.
@@ -22,3 +24,10 @@ export PSI_ECO_CAP_SHARE = 0.85
 # that an X1 NAND3 (no larger drive in the library) drives; a margin lets the repair buffer
 # such a net before routing moves its neighbours.
 export PSI_ECO_SLEW_MARGIN = 10
+
+# Output slew at the slow corner above which a stage of a path under the setup margin is
+# given a larger drive, or a buffer where the library has none, in the last round
+# (eco_targets.tcl). Sign-off
+# of commit 024e359 met setup by 0.011 ns on a path whose X1 OAI21 and NAND3 drove long
+# wires at 1.1 to 1.4 ns of slew.
+export PSI_ECO_WEAK_SLEW = 0.9

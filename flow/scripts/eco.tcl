@@ -33,8 +33,10 @@ proc eco_report {label} {
 }
 lassign [eco_report before] setup hold electrical
 
-# Keep the routed database when nothing fails
-if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
+# Keep the routed database when setup has its margin and nothing else fails. A round that
+# finds setup met with less than the margin repairs too: the last round of commit 024e359
+# left +0.011 ns, on paths that the routed wires had taken back from its estimates.
+if {$setup >= $::env(PSI_ECO_SETUP_MARGIN) && $hold >= 0.0 && $electrical == 0} {
   puts "eco: nothing to repair"
   orfs_write_db $::eco_output
   puts "eco: done"
@@ -92,6 +94,12 @@ if {[catch {
   eco_resize_drivers slow $::env(PSI_ECO_CAP_SHARE) [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
   eco_split_loads slow sg13g2_buf_4 150 $::env(PSI_ECO_CAP_SHARE)
   eco_clock_repeaters slow $::env(PSI_ECO_CLOCK_SLEW) sg13g2_buf_4 60
+  # The slow stages are strengthened in the last round only, on the paths that the earlier
+  # rounds' repairs and routing left near the margin; the earlier rounds stay as they were
+  if {$::eco_round == $::env(PSI_ECO_ROUNDS)} {
+    eco_weak_stages $::env(PSI_ECO_SETUP_MARGIN) $::env(PSI_ECO_WEAK_SLEW) sg13g2_buf_4 \
+      [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
+  }
   # Estimate again after the database edits and the resized cells, which left the estimator
   # unusable for the repair (EST-0104; a round that resized cells but split no net stopped
   # there), and read the extraction of every net that they did not split

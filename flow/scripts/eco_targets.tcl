@@ -429,3 +429,145 @@ proc eco_clock_repeaters {corner threshold buffer radius} {
   }
   puts "eco targets: $inserted clock buffers for clock pin slew"
 }
+
+# Take a buffer that eco_insert_buffer made out again, with its loads back on the old net
+proc eco_remove_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set net {}
+  set new_net {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set new_net [$iterm getNet]
+    }
+  }
+  set loads {}
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $new_net
+  set at [lsearch -exact $::eco_split_nets [$net getName]]
+  if {$at >= 0} {
+    set ::eco_split_nets [lreplace $::eco_split_nets $at $at]
+  }
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
+
+# The next larger drive of a standard cell's function that the flow may use, or nothing
+proc eco_larger_drive {master} {
+  if {![regexp {^(sg13g2_.+_)([0-9]+)$} $master -> stem drive]} {
+    return {}
+  }
+  set dont_use {}
+  if {[info exists ::env(DONT_USE_CELLS)]} {
+    set dont_use $::env(DONT_USE_CELLS)
+  }
+  set larger {}
+  foreach lib_cell [get_lib_cells */${stem}*] {
+    set candidate [get_name $lib_cell]
+    if {[regexp "^${stem}(\[0-9\]+)\$" $candidate -> size] && $size > $drive} {
+      set excluded 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $candidate]} {
+          set excluded 1
+        }
+      }
+      if {!$excluded && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+        lappend larger [list $size $candidate]
+      }
+    }
+  }
+  if {$larger eq {}} {
+    return {}
+  }
+  return [lindex [lsort -integer -index 0 $larger] 0 1]
+}
+
+# Strengthen the slow stages of the paths under the setup margin: a driver whose output
+# slew is above a threshold gets the next larger drive, or, where the library has none, a
+# buffer next to it for all its loads. Sign-off of commit 024e359 met setup by 0.011 ns on
+# a path whose X1 OAI21 and NAND3 (no larger drives in the library) each drove 70 to 90 fF
+# of wire with slews of 1.1 to 1.4 ns and 1.2 to 1.4 ns of delay; the last round's own
+# repair had met that path with a pin swap that its estimates put at +0.135 ns and that
+# the routed wires took back. Clock nets, SRAM outputs (eco_split_loads) and nets with a
+# port are left alone. A change that would take hold slack under the margin is undone.
+proc eco_weak_stages {setup_margin slew_threshold buffer hold_margin} {
+  set block [ord::get_db_block]
+  set resized 0
+  set inserted 0
+  set kept 0
+  set seen [dict create]
+  set stages {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || [[$inst getMaster] getType] eq "BLOCK"
+          || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [get_ports -quiet -of_objects $net] ne ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $slew_threshold} {
+        dict set seen [$inst getName] 1
+        lappend stages [list [get_full_name $pin] $slack $slew]
+      }
+    }
+  }
+  foreach stage $stages {
+    lassign $stage name slack slew
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set cell_name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set before [eco_hold_slack $cell_name]
+    set target [eco_larger_drive $master]
+    if {$target ne {}} {
+      replace_cell $cell_name $target
+      set after [eco_hold_slack $cell_name]
+      if {$after < $hold_margin && $after < $before} {
+        replace_cell $cell_name $master
+        incr kept
+        puts [format "eco targets: kept %s (%s), slew %.3f ns on a path of %.3f ns: hold slack would fall from %.3f to %.3f ns" \
+          $name $master $slew $slack $before $after]
+      } else {
+        incr resized
+        puts [format "eco targets: %s slew %.3f ns on a path of %.3f ns: %s -> %s, hold slack %.3f -> %.3f ns" \
+          $name $slew $slack $master $target $before $after]
+      }
+      continue
+    }
+    lassign [eco_free_point {*}[eco_pin_xy $pin]] x y
+    set buffer_name [eco_insert_buffer [$block findNet [get_full_name [get_nets -of_objects $pin]]] {} $buffer $x $y]
+    set after [eco_hold_slack $buffer_name]
+    if {$after < $hold_margin && $after < $before} {
+      eco_remove_buffer $buffer_name
+      incr kept
+      puts [format "eco targets: kept %s (%s) unbuffered, slew %.3f ns on a path of %.3f ns: hold slack would fall from %.3f to %.3f ns" \
+        $name $master $slew $slack $before $after]
+    } else {
+      incr inserted
+      puts [format "eco targets: %s (%s) slew %.3f ns on a path of %.3f ns: buffer %s at (%.1f, %.1f), hold slack %.3f -> %.3f ns" \
+        $name $master $slew $slack $buffer_name $x $y $before $after]
+    }
+  }
+  puts "eco targets: slow stages on paths under $setup_margin ns: $resized given a larger drive, $inserted buffered, $kept kept for hold"
+}
