@@ -230,8 +230,8 @@ Testbench results
 -----------------
 
 The testbench reports these figures, and all 12 runs print ``BENCH PASS``, at
-commit d0b7a97 and again in the sign-off run at commit f787769, on the RTL and
-on the synthesized and final netlists.
+commit d0b7a97 and again in the sign-off runs at commits f787769 and ffbef9e,
+on the RTL and on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +250,8 @@ on the synthesized and final netlists.
      - 4
      - Four cycles
 
-The coverage run of the sign-off run at commit f787769 gives 99.1% of lines
-and 98.8% of branches. Its mutation runs catch 27 of 30 mutants in one set
+The coverage runs of the sign-off runs at commits f787769 and ffbef9e give
+99.1% of lines and 98.8% of branches. Their mutation runs catch 27 of 30 mutants in one set
 (three more are proved equivalent) and 19 of 20 in the other, as the runs at
 commit b214e34 did.
 These mutants survive:

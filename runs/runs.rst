@@ -238,6 +238,24 @@ table give the causes and fixes.
      - 0 (main rules)
      - 59.8%
      - 1,344,200
+   * - Trial fourth ECO round, slow stages buffered, on the 024e359 database
+     - ECO round 4
+     - +0.148
+     - 0
+     - +0.034
+     - 0
+     - not run
+     - not taken
+     - not taken
+   * - Fourth ECO round with slow-stage moves; sign-off PASS (ffbef9e)
+     - final, sign-off
+     - +0.154
+     - 0
+     - met at every corner (+0.035)
+     - 0
+     - 0 (main rules)
+     - 59.8%
+     - 1,344,285
 
 From the full-pass rows on, clocks are propagated through the built tree.
 The global-route rows use the flow's global-route parasitics; the sign-off
@@ -245,7 +263,8 @@ and ECO rows use the extracted parasitics with sign-off's corner scaling
 (capacitance 1.12 at slow, 0.88 at fast). The records "First full pass: clock tree, routing, GDS and sign-off",
 "Second full pass: a clean checkout, the routed-database ECO, leaf clock
 buffers" and "Third pass: targeted ECO moves on the routed block" give the
-causes and fixes.
+causes and fixes. The ECO round rows give the round's own measurement after
+routing, on its extraction.
 
 In the 5f2ea60 row the worst clk_smp endpoint is ``u_query_engine.record[47]``,
 a wire across the die from the bank-multiplexer registers in the east

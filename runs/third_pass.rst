@@ -302,3 +302,97 @@ The setup margin at the slow corner is now thin: +0.011 ns from
 ``u_segment_table.open_segment[0]`` to ``u_query_engine.record[103]``. Why
 this run left less than the one before was not traced. The path is met, and
 it is the first place to look after any later change.
+
+A fourth round for the slow stages of near-critical paths (commit ffbef9e)
+-------------------------------------------------------------------------
+
+The worst path of the sign-off at commit 024e359, from
+``u_segment_table.open_segment[0]`` to ``u_query_engine.record[103]``, had
+two stages that each drove a long wire from an X1 cell that has no larger
+drive in the library (sign-off's report, func, slow)::
+
+     1   91.0109    1.3768    1.2210    9.4391 ^ _099828_/Y (sg13g2_o21ai_1)
+     1   73.0340    1.1028    1.3774   10.8165 v _099830_/Y (sg13g2_nand3_1)
+     1    8.1421    0.3206    0.4596   11.2761 ^ _099833_/Y (sg13g2_a22oi_1)
+                                        0.0107   slack (MET)
+
+The third round's log shows why it was left so: the round's repair met the
+path with a pin swap and a resize, which its estimates put at +0.135 ns, and
+after the 26 changed nets were routed the round measured +0.011 ns. A
+listing of the paths under 0.3 ns on that database, with each stage whose
+output slew was above 0.45 ns at slow, found the same pattern on
+``record[109]`` (an X1 NAND3 at 1.62 ns of slew) and on the ``rec_data``
+outputs (``sg13g2_mux2_2`` at 1.05 to 1.21 ns, driving the wire to the
+output buffer).
+
+Commit ffbef9e adds ``eco_weak_stages`` to the targeted moves of the last
+round: each stage of a path under the setup margin (0.15 ns) whose output
+slew at slow is above ``PSI_ECO_WEAK_SLEW`` (0.9 ns) gets the next larger
+drive of its function, or, where the library has none, a ``sg13g2_buf_4``
+next to it for all its loads; a change that would take the hold slack under
+the margin is undone. Clock nets, SRAM outputs and nets with a port are left
+alone. A round now repairs also when setup is met by less than the margin,
+and ``PSI_ECO_ROUNDS`` is 4. The move was tried first as a fourth round on
+the database of commit 024e359, then ``make signoff`` ran the ECO stage
+again from the same routed database: rounds 1 to 3 gave the same ``eco``
+log lines as before (round 3 without the measurement after routing, which
+only the last round makes, and which round 4 repeats as its starting point),
+and round 4 the same as the trial::
+
+    eco round 4: before setup WNS 0.011 ns, TNS 0.000 ns, hold WNS 0.034 ns, 0 slew and 0 capacitance violations
+    eco targets: _099828_/Y (sg13g2_o21ai_1) slew 1.377 ns on a path of 0.011 ns: buffer eco4_buf_1 at (816.8, 1585.7), hold slack 0.797 -> 0.621 ns
+    eco targets: _099830_/Y (sg13g2_nand3_1) slew 1.103 ns on a path of 0.011 ns: buffer eco4_buf_2 at (1224.6, 1551.7), hold slack 0.621 -> 0.586 ns
+    eco targets: _099767_/Y (sg13g2_nand3_1) slew 1.620 ns on a path of 0.072 ns: buffer eco4_buf_3 at (1258.7, 1566.9), hold slack 0.724 -> 0.619 ns
+    eco targets: _104719_/X (sg13g2_mux2_2) slew 1.205 ns on a path of 0.116 ns: buffer eco4_buf_4 at (2107.4, 999.7), hold slack 0.573 -> 0.341 ns
+    eco targets: _104725_/X (sg13g2_mux2_2) slew 1.054 ns on a path of 0.138 ns: buffer eco4_buf_5 at (2164.0, 999.7), hold slack 0.488 -> 0.282 ns
+    eco targets: slow stages on paths under 0.15 ns: 0 given a larger drive, 5 buffered, 0 kept for hold
+    eco round 4: 17 nets to route again
+    eco round 4: after setup WNS 0.148 ns, TNS 0.000 ns, hold WNS 0.034 ns, 0 slew and 0 capacitance violations
+
+The round's general repair then resized three cells on the ``rec_data`` paths
+and stopped at +0.148 ns on its estimates (RSZ-0062, the margin not reached
+on ``rec_data[29]``); before it, ``repair_design`` had found one pin within
+its 10% slew margin.
+The sign-off run of that ``make signoff`` gave ``SIGNOFF PASS psi: 30
+passed; not applicable: frozen, rebuilt, levels, faults``, and the project's
+checks passed except the listed cell count.
+
+.. list-table:: Sign-off before and after the fourth round
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 024e359 (three rounds)
+     - ffbef9e (four rounds)
+   * - Setup, func, slow: registers
+     - +0.011 ns (``open_segment[0]`` to ``record[103]``)
+     - +0.167 ns (``gen_rule[0]`` ``interval_max[8]`` to ``u_queue.head_entry[63]``)
+   * - Setup, func, slow: outputs
+     - +0.023 ns (``rec_data[52]``)
+     - +0.154 ns (``rec_data[29]``)
+   * - Setup, typ / fast
+     - +1.079 / +1.655 ns
+     - +1.138 / +1.686 ns
+   * - Hold, slow / typ / fast
+     - +0.076 / +0.086 / +0.034 ns
+     - +0.073 / +0.084 / +0.035 ns
+   * - Capacitance and slew, slow
+     - none over (worst 53.17 of 64 fF, 0.522 of 0.595 ns)
+     - none over (the same pins and figures)
+   * - Port register skew, slow, clk_smp
+     - 0.256 ns
+     - 0.255 ns
+   * - Cell area, wire length
+     - 1,344,200 um2, 4,650,970 um
+     - 1,344,285 um2, 4,650,000 um
+   * - Power (clock), IR drop
+     - 99.0 (42.6) mW, 0.143%
+     - 98.9 (42.6) mW, 0.143%
+   * - Verdict
+     - PASS
+     - PASS
+
+The worst setup paths are now spread over the rule slices' queues and peaks
+and the ``rec_data`` outputs, at +0.15 to +0.2 ns; the listing above shows
+more X1 stages with slews of 1.0 to 2.2 ns on paths between +0.2 and
++0.3 ns, which the move leaves alone since they are over the margin.

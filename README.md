@@ -11,8 +11,8 @@ flat block in IHP SG13G2 with nine SRAM macros of the new release (the
 withdrawn 1,024x64 shape is replaced by 512x64 banks).
 
 The block is **signed off**: `signoff run signoff/psi.toml` gives SIGNOFF
-PASS on the routed block (commit db17a9a), judged in both modes (`func`,
-`shift`) at the slow, typical and fast corners after three rounds of repair
+PASS on the routed block (commit ffbef9e), judged in both modes (`func`,
+`shift`) at the slow, typical and fast corners after four rounds of repair
 on the routed database. One target of the requirements stays open: the cell
 count, which is over the estimate at the lowest accepted number of rules
 (`signoff/pending`, section Targets and results).
@@ -25,25 +25,24 @@ pair north, the upper-level macro south, and the rule slices in the west.
 
 ## Targets and results
 
-Figures come from `make signoff` at commit 024e359. The stages up to
+Figures come from `make signoff` at commit ffbef9e. The stages up to
 routing come from `make signoff` at commit cd6ff8a from an empty `build/` on
-a new machine (their stage hashes are the same at 024e359); the ECO stage's
-three rounds, fill, GDS, the views and the sign-off run ran at commit
-024e359. Its only failure was the pending row of the electrical item, which
-nothing failed under any more; with that row removed (commit db17a9a),
+a new machine (their stage hashes are the same at ffbef9e); the ECO stage's
+four rounds, fill, GDS, the views and the sign-off run ran at commit
+ffbef9e. Its sign-off run gave SIGNOFF PASS (30 checks passed; the lock
+comparison does not apply in a checkout without the locked copy beside it),
+and the project's checks passed except the listed cell count.
 `signoff run signoff/psi.toml --record` on the same database gave SIGNOFF
-PASS (29 checks passed; the lock comparison does not apply in a checkout
-without the locked copy beside it) and recorded `runs/signoff.csv`. The
-project's checks of that `make signoff` run passed except the listed cell
-count. Run record "Third pass: targeted ECO moves on the routed block",
-section "Larger drives, SRAM output buffers and a slew margin". Rows that
-name another run say so.
+PASS again (29 passed; the record check does not compare while it records)
+and wrote `runs/signoff.csv`. Run record "Third pass: targeted ECO moves on the routed
+block", section "A fourth round for the slow stages of near-critical paths".
+Rows that name another run say so.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off: met, +0.011 ns at registers and SRAM pins (`u_query_engine.record[103]`), +0.023 ns at `rec_data[52]` | met, thin margin |
-| Hold, every corner | met | sign-off: met at slow, typical and fast (worst +0.034 ns, fast) | met |
-| Port register skew | 0.5 ns | 0.256 ns (clk_smp, slow) | met |
+| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off: met, +0.167 ns at registers and SRAM pins (`gen_rule[0].u_slice.u_queue.head_entry[63]`), +0.154 ns at `rec_data[29]` | met |
+| Hold, every corner | met | sign-off: met at slow, typical and fast (worst +0.035 ns, fast) | met |
+| Port register skew | 0.5 ns | 0.255 ns (clk_smp, slow) | met |
 | Clock pin slew at typical | 150 ps | 108 ps at most on 10,208 pins | met |
 | Slew and capacitance limits | Liberty and SDC | none over at any corner; worst capacitance 53.17 of 64 fF (SRAM output), worst slew 0.522 of 0.595 ns (SRAM input), slow | met |
 | Clock tree fanout | at most 8 | 8 on the final database, antenna diodes aside (`tests/clock_report.py`) | met |
@@ -54,7 +53,7 @@ name another run say so.
 | Starting utilization | 53% | 53.2% at the floorplan (59.8% of the core in the final block) | met |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` and `tests/check_targets.py` | met |
 | Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.143% (1.71 mV) on the worse rail | met |
-| Power | reported from the workload run | 99.0 mW (42.6 mW in the clock network) | reported |
+| Power | reported from the workload run | 98.9 mW (42.6 mW in the clock network) | reported |
 | Grid current | DC limits of the technology LEF | `tests/check_em.py` on sign-off's IR report: no segment over | met |
 | DRC, LVS, antennas | clean | no marker (the kit's main rules; extra rules left out as at a release of this size), LVS and antennas pass | met |
 | Scan | eight chains, 0 to 6 on clk_smp, 7 on clk_host | 10,208 scan flops; `tests/scan_shift.py` shifts every chain of the final netlist | met |
@@ -91,13 +90,14 @@ modes, the run-time platform without the withdrawn shape and its test, the
 designed floorplan, pins, grid and scan chains, placement with repair, the
 clock tree with the early SRAM clock branch and the clock gates split by
 group (port register skew met), routing with no overflow and no DRC
-violation, antenna repair, the routed-database ECO (three rounds of
+violation, antenna repair, the routed-database ECO (four rounds of
 extraction, targeted moves, repair and incremental routing), setup, hold,
 clock pin slew, and the slew and capacitance limits at every corner in both
 modes, fill,
 GDS, hand-off views for each corner (`make views`), the TopMetal2 feed points
 of the IR check, uninterrupted `make signoff` runs from an empty `build/`
-(commits ac48000 and cd6ff8a), SIGNOFF PASS (commit db17a9a), and CI.
+(commits ac48000 and cd6ff8a), SIGNOFF PASS (commits db17a9a and ffbef9e),
+and CI.
 
 Open, with its row in `signoff/pending`: the cell count against the
 estimate (a project check; sign-off's own size check passes). No sign-off
@@ -109,8 +109,9 @@ document, section Results, and in the run records: four surviving mutants
 reset-handshake level that shows only after a reset pulse shorter than about
 2.6 ns, and the control state register, which every sample-domain reset
 returns to idle through the host-link closed level); setup at the slow
-corner is met by only +0.011 ns (`u_segment_table.open_segment[0]` to
-`u_query_engine.record[103]`), so any later change needs its timing looked
+corner is met by +0.15 to +0.2 ns on many paths (rule-slice queues and
+peaks, `rec_data` outputs), and X1 stages at 1.0 to 2.2 ns of slew remain on
+paths between +0.2 and +0.3 ns, so any later change needs its timing looked
 at first; the kit's extra DRC rules are left out of the sign-off configuration as at a
 release of this size (they found no marker on the same GDS in an earlier
 whole run, in 100 minutes); the hand-off views are written from the final
@@ -143,7 +144,8 @@ project's, has a row in `signoff/pending`. From a clean checkout (commit
 ac48000) it took about two hours on 8 threads; at commit cd6ff8a, on another
 machine, it took 3 hours 40 minutes (routing alone about 2 hours), of which
 the ECO stage's three rounds took about an hour and the sign-off run about
-20 minutes. Variables
+20 minutes. At commit ffbef9e the ECO stage's four rounds took 1 hour 45
+minutes. Variables
 set on make's command line count as inputs of every stage, so set
 `FLOW_HOME` and `PDK_ROOT` in the environment, or every stage is redone.
 
