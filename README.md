@@ -130,8 +130,9 @@ floorplan and scan check, the feed-point check and its bad case, the scan
 shift, four-state and targets checks on the placed database, and
 `signoff run --early` on the placed database. From a clean checkout it took
 15 minutes on 15 cores, beside a sign-off run (commit 9aa88c4); at commit
-5e5acf2 CI took 14 minutes 47 seconds, and at commit db17a9a 16 minutes 36
-seconds, beside a sign-off run.
+5e5acf2 CI took 14 minutes 47 seconds, at commit db17a9a 16 minutes 36
+seconds, beside a sign-off run, and at commit 371f489 19 minutes 44 seconds
+on its own.
 
 `make signoff` rebuilds every result from the committed files to GDS, writes
 the hand-off views (`make views`), and runs `signoff run signoff/psi.toml`
