@@ -139,7 +139,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done $(call missing,$(RE
 	cp $< $@
 
 # Hand-off views: a timing view for each corner, each written in a session of its own
-# (flow/scripts/views.tcl), from the final constraints without their port drivers
+# (flow/scripts/views.tcl), from the final constraints without their port drivers, and
+# the abstract LEF with the antenna areas behind each pin (flow/scripts/lef_antenna.py)
 VIEWS := $(BUILD)/views
 views: $(STAMPS)/final.done
 	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(RESULTS)/6_final_views.sdc
@@ -151,7 +152,11 @@ views: $(STAMPS)/final.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final_views.sdc \
-	  $(RESULTS)/psi.lef $(RESULTS)/psi_slow.lib $(RESULTS)/psi_fast.lib $(RESULTS)/psi_typ.lib $(VIEWS)/
+	  $(RESULTS)/psi_slow.lib $(RESULTS)/psi_fast.lib $(RESULTS)/psi_typ.lib $(VIEWS)/
+	openroad -python -no_splash -exit $(SCRIPTS)/lef_antenna.py $(RESULTS)/6_final.odb $(RESULTS)/psi.lef \
+	  $(VIEWS)/psi.lef > $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/7_views_lef_antenna.log 2>&1 || \
+	  { cat $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/7_views_lef_antenna.log; exit 1; }
+	grep "^lef_antenna:" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/7_views_lef_antenna.log
 
 # Sign-off: the command in both modes and every corner, then the project's own checks
 signoff: $(STAMPS)/final.done views

@@ -8,7 +8,7 @@ stand in a column along the east side, the segment header pair on the north
 edge and the upper tree macro on the south edge. Signals are routed on Metal2
 to Metal5, the block's power grid uses Metal5 and TopMetal1, and TopMetal2 is
 left to the chip. You can route TopMetal2 over the whole block. The outline is
-not final until timing closes.
+final: the block closed timing on it (sign-off at commit ffbef9e).
 
 The block faces its neighbours on all four sides: the front end on the west,
 the memory controller on the east, the host link on the north and the trigger
@@ -187,7 +187,7 @@ are on the north edge west of the header pair, and ``rule_hit`` and the scan
 ports on the south edge west of the upper macro. ``hin_data`` and ``hin_valid`` go straight into capture flops, so you
 see only a flop input and its wire on those pins.
 
-The Liberty view of the block will carry its clock insertion delay, so that the
+The Liberty views of the block carry its clock insertion delay, so that the
 chip can balance its clock tree to the port registers.
 
 
@@ -245,8 +245,9 @@ The block contains full scan with eight chains on ``scan_in[7:0]`` and
 
 No chain changes clock. In shift mode set ``scan_mode`` and ``scan_en`` high
 and drive both clocks at 25 MHz. ``scan_en`` also enables every clock gate.
-Chain lengths are known only after scan insertion and are given in the scan
-report of the flow. The SRAM macros are not in the chains, and their BIST
+In the final netlist (commit ffbef9e) chains 0 to 6 hold 1,330 or 1,331 flops
+each and chain 7 holds 896, 10,208 in all; the flow's scan report
+(``scan_chains.txt``) gives their order. The SRAM macros are not in the chains, and their BIST
 ports are tied off inside the block.
 
 
@@ -294,10 +295,11 @@ net that it crosses. The first strap is given by its centre.
      - 736
 
 The pitch is that of the block's TopMetal1 pins and of the kit's reference
-grid, so your straps and the block's pins form a square mesh. The block draws
-about 75 mA, which is about 3 mA a strap, and a 2.2 um TopMetal2 strap (14.5
-mOhm per square) drops about 6 mV across the block even when it is fed from its
-two ends only.
+grid, so your straps and the block's pins form a square mesh. On the workload
+of the power analysis the block draws 98.9 mW, or about 82 mA at 1.20 V (sign-off
+at commit ffbef9e), which is about 3.5 mA a strap, and a 2.2 um TopMetal2 strap
+(14.5 mOhm per square) drops about 7 mV across the block even when it is fed
+from its two ends only.
 
 The block's IR analysis places an ideal source at every crossing in the table
 and at no other point. A finer pitch can only lower the block's drop, but at a
@@ -311,8 +313,10 @@ share is at most 3% on each rail (36 mV at 1.20 V), from ideal sources at the
 feed points above to every cell and macro pin. The drop from the pads to those
 feed points, in the chip's TopMetal2 grid and above, is the chip's share and is
 not part of the block's figure. You must keep it within the chip's own budget,
-at the TopMetal2 pitch given above. The block's current at each feed point comes
-from the same analysis and will be given with the feed points.
+at the TopMetal2 pitch given above. The block's own drop in that analysis is
+0.143% (1.71 mV) on the worse rail (sign-off at commit ffbef9e). The current at
+each feed point is not given here; the total above, spread over the 744 ``VDD``
+feed points, is about 0.11 mA a point on average.
 
 
 Hand-off views
@@ -324,8 +328,20 @@ since with several corners loaded the fast view takes the slow corner's
 clock-to-output. The timing views come from the final constraints without
 their port drivers (``set_driving_cell``), because the timing model would
 count a port's driver into every arc; apply your own drivers at the top. The
-views carry the block's own clock insertion delay (2.959 ns at
-slow_1p08V_125C in the first full pass); the source latency is yours.
+views carry the block's own clock insertion delay (mean arrival at the
+registers 3.151 ns on ``clk_smp`` and 1.130 ns on ``clk_host`` at
+slow_1p08V_125C, from the project's clock report at commit ffbef9e); the source
+latency is yours.
+
+The abstract LEF from OpenROAD has no antenna values, so
+``flow/scripts/lef_antenna.py`` adds them from the final database: on each
+input pin the sum of the gate areas of the cells that the pin reaches inside
+the block (``ANTENNAGATEAREA``, 0.11 to 2.90 um2), and on each output pin the
+diffusion area of its driver (``ANTENNADIFFAREA``, 0.30 to 2.83 um2), as the
+cell LEF gives them. The metal inside the block is not given. Your antenna
+check and repair then see the gates behind the block's inputs; without the
+values they would pass a long top-level wire into an input that breaks the
+kit's ratio.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +354,8 @@ slow_1p08V_125C in the first full pass); the source latency is yours.
      - Layout of the block with the SRAM macros
      - ``6_final.gds``
    * - LEF
-     - Abstract with pins, Metal1 to Metal5 blockages and the TopMetal1
-       supply straps
+     - Abstract with pins, their antenna areas, Metal1 to Metal5 blockages
+       and the TopMetal1 supply straps
      - ``psi.lef``
    * - Liberty
      - Timing model of the block at slow_1p08V_125C, fast_1p32V_m40C and
@@ -357,8 +373,8 @@ slow_1p08V_125C in the first full pass); the source latency is yours.
        and ``flow/sdc/psi_shift.sdc``
      - ``6_final_views.sdc``
 
-The views of the first full pass come from a block that does not yet meet
-setup, hold or the port register skew (the sign-off pending list); they serve
-to start the top's integration, not to sign it off.
+The views come from the signed-off block: ``signoff run signoff/psi.toml``
+gave SIGNOFF PASS on the same final database (commit ffbef9e), with setup,
+hold and the port register skew met at every corner in both modes.
 
 The memory map of the block is in the document "Sebastopol-PSI memory map".

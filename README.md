@@ -94,7 +94,7 @@ violation, antenna repair, the routed-database ECO (four rounds of
 extraction, targeted moves, repair and incremental routing), setup, hold,
 clock pin slew, and the slew and capacitance limits at every corner in both
 modes, fill,
-GDS, hand-off views for each corner (`make views`), the TopMetal2 feed points
+GDS, hand-off views for each corner and an abstract LEF with the antenna areas behind its pins (`make views`), the TopMetal2 feed points
 of the IR check, uninterrupted `make signoff` runs from an empty `build/`
 (commits ac48000 and cd6ff8a), SIGNOFF PASS (commits db17a9a and ffbef9e),
 and CI.
