@@ -668,11 +668,13 @@ slow_1p08V_125C) leaves about 1.15 ns for wire and setup, so every DOUT pin
 drives one register in the channel next to it, with no gate in front. The DOUT
 pins drive at most 64 fF.
 
-Timing closure is not yet met. Placement showed long paths in the slices, the
+Timing closure is met. Placement showed long paths in the slices, the
 builder, the index and the query engine, and the pipelining described above
-was made for them. The routed block misses setup, hold and the port register
-skew; the figures of each run belong to its run record and the open items to
-the sign-off pending list.
+was made for them. The routed block needed four rounds of repair on the routed
+database; after them the sign-off run at commit ffbef9e met setup at the slow
+corner by +0.154 ns (output ``rec_data[29]``) and +0.167 ns at registers, hold
+at every corner (worst +0.035 ns, fast) and the port register skew (0.255 ns
+of 0.5 ns), in both modes. The figures of each run belong to its run record.
 
 ``psi`` is one flat block with no partitions, so its timing is signed off
 flat, in one piece, and flat timing across a hierarchy of hardened blocks
@@ -712,10 +714,13 @@ SRAM clock pins are joined after the tree to an upper level of it, and delay
 cells mend any pin left below zero. The offset also widens the read path's
 margin after the macro access, and it is taken from the paths into the macro
 pins, which start at registers beside the pins or, in the walk loop, after
-about 1.7 ns of logic. In the first full pass the SRAM clock pins arrive 0.81
-to 0.90 ns ahead of the registers' mean at slow, and the routed block has 21
+about 1.7 ns of logic. In the first full pass the SRAM clock pins arrived 0.81
+to 0.90 ns ahead of the registers' mean at slow, and the routed block had 21
 SRAM input pins below zero hold slack at slow (worst -0.264 ns) and 13 at fast
-(worst -0.135 ns), which the routed-database repair has not yet mended.
+(worst -0.135 ns). In the final block (commit ffbef9e) they arrive 0.76 to 0.95
+ns ahead at slow and 0.33 to 0.41 ns ahead at fast (the project's clock
+report), and the routed-database repair has mended the hold of every SRAM
+input: sign-off finds no hold miss at any corner.
 
 
 Test, clock gating and power
@@ -760,15 +765,20 @@ Status
    * - RTL
      - Complete, ``RULES`` = 4
    * - Testbench
-     - All 12 runs pass at commit d0b7a97. See "Sebastopol-PSI design
-       review" for coverage and the mutants that survive
+     - All 12 runs pass at commit d0b7a97 and in the sign-off run at commit
+       ffbef9e. See "Sebastopol-PSI design review" for coverage and the
+       mutants that survive
    * - Synthesis
      - First synthesis made at commit 76883d9 (59,199 logic cells in the
        hierarchical count, 50,324 in the flow's netlist)
    * - Floorplan and placement
      - Made
    * - Clock tree, routing, GDS
-     - Made in the first full pass; setup, hold, slew, capacitance and the
-       port register skew are not yet met (the sign-off pending list)
+     - Made; after four rounds of repair on the routed database, setup, hold,
+       slew, capacitance and the port register skew are met at every corner
+       in both modes (SIGNOFF PASS at commit ffbef9e)
    * - IR drop, DRC, LVS
      - Run by sign-off on the routed block: they pass
+   * - Cell count
+     - 48,370 logic cells in the final block against the estimate of about
+       31,000, at the lowest accepted ``RULES``; listed as open
