@@ -151,7 +151,8 @@ views: $(STAMPS)/final.done
 	done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final_views.sdc \
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final_views.sdc \
+	  $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef $(RESULTS)/6_final_typ.spef \
 	  $(RESULTS)/psi_slow.lib $(RESULTS)/psi_fast.lib $(RESULTS)/psi_typ.lib $(VIEWS)/
 	openroad -python -no_splash -exit $(SCRIPTS)/lef_antenna.py $(RESULTS)/6_final.odb $(RESULTS)/psi.lef \
 	  $(VIEWS)/psi.lef > $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/7_views_lef_antenna.log 2>&1 || \

@@ -325,7 +325,11 @@ Hand-off views
 ``make views`` writes the views below into ``build/views`` from the final
 database. Each timing view is written by an OpenROAD session of its own,
 since with several corners loaded the fast view takes the slow corner's
-clock-to-output. The timing views come from the final constraints without
+clock-to-output, and each reads the SPEF of its own corner. Read with the
+typical SPEF, as the views before commit 789e97a were, the fast view's
+clock-to-output on ``rec_data`` was about 75 ps longer than with the fast one,
+which would hide that much hold at the top, and the slow view's about 140 ps
+shorter. The timing views come from the final constraints without
 their port drivers (``set_driving_cell``), because the timing model would
 count a port's driver into every arc; apply your own drivers at the top. The
 views carry the block's own clock insertion delay (mean arrival at the
@@ -365,8 +369,11 @@ kit's ratio.
      - Verilog netlist after scan insertion and routing
      - ``6_final.v``
    * - SPEF
-     - Extracted parasitics of the routed block
-     - ``6_final.spef``
+     - Extracted parasitics of the routed block for each corner: the
+       capacitance scaled by 1.12 at slow_1p08V_125C and by 0.88 at
+       fast_1p32V_m40C (maximum and minimum RC), unscaled at typ_1p20V_25C,
+       as sign-off times them
+     - ``6_final_slow.spef``, ``6_final_fast.spef``, ``6_final_typ.spef``
    * - SDC
      - The ``func`` constraints of the final database without port drivers;
        the source constraints of both modes are ``flow/sdc/psi_func.sdc``

@@ -14,7 +14,22 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "views: CORNERS must name one corner, not '$corner'"
 }
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Sign-off times the slow corner with the extracted capacitance scaled by 1.12 and the fast
+# corner with it scaled by 0.88 (max and min RC), the typical one unscaled. The view reads
+# the same scaled copy of the final SPEF, which the hand-off also carries.
+set cap_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set source [open $::env(RESULTS_DIR)/6_final.spef]
+set text [read $source]
+close $source
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $cap_scale PF" text]} {
+  error "views: no '*C_UNIT 1 PF' line in 6_final.spef"
+}
+set corner_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+set sink [open $corner_spef w]
+puts -nonewline $sink $text
+close $sink
+read_spef $corner_spef
+puts "views: read $corner_spef with the capacitance scaled by $cap_scale"
 set_propagated_clock [all_clocks]
 # The view carries the block's own insertion delay; the source latency is the top's
 set_clock_latency -source 0 [all_clocks]
