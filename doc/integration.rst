@@ -326,7 +326,7 @@ Hand-off views
 database. Each timing view is written by an OpenROAD session of its own,
 since with several corners loaded the fast view takes the slow corner's
 clock-to-output, and each reads the SPEF of its own corner. Read with the
-typical SPEF, as the views before commit 789e97a were, the fast view's
+typical SPEF, as the views before commit b7be892 were, the fast view's
 clock-to-output on ``rec_data`` was about 75 ps longer than with the fast one,
 which would hide that much hold at the top, and the slow view's about 140 ps
 shorter. The timing views come from the final constraints without
