@@ -333,8 +333,9 @@ shorter. The timing views come from the final constraints without
 their port drivers (``set_driving_cell``), because the timing model would
 count a port's driver into every arc; apply your own drivers at the top. The
 views carry the block's own clock insertion delay (mean arrival at the
-registers 3.151 ns on ``clk_smp`` and 1.130 ns on ``clk_host`` at
-slow_1p08V_125C, from the project's clock report at commit ffbef9e); the source
+registers 3.227 ns on ``clk_smp`` and 1.150 ns on ``clk_host`` at
+slow_1p08V_125C, from the project's clock report with the slow corner's
+parasitics on the database of commit ffbef9e); the source
 latency is yours.
 
 The abstract LEF from OpenROAD has no antenna values, so

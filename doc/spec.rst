@@ -717,7 +717,7 @@ pins, which start at registers beside the pins or, in the walk loop, after
 about 1.7 ns of logic. In the first full pass the SRAM clock pins arrived 0.81
 to 0.90 ns ahead of the registers' mean at slow, and the routed block had 21
 SRAM input pins below zero hold slack at slow (worst -0.264 ns) and 13 at fast
-(worst -0.135 ns). In the final block (commit ffbef9e) they arrive 0.76 to 0.95
+(worst -0.135 ns). In the final block (commit ffbef9e) they arrive 0.79 to 0.95
 ns ahead at slow and 0.33 to 0.41 ns ahead at fast (the project's clock
 report), and the routed-database repair has mended the hold of every SRAM
 input: sign-off finds no hold miss at any corner.

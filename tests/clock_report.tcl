@@ -62,8 +62,24 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $platform/ihp-sg13g2/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  say "parasitics from $::env(CLOCK_SPEF)"
-  read_spef $::env(CLOCK_SPEF)
+  # Sign-off times the slow corner with the extracted capacitance scaled by 1.12 and the
+  # fast corner with it scaled by 0.88 (max and min RC): read a copy scaled the same way
+  set cap_scale [dict get {slow 1.12 fast 0.88} $corner]
+  set source [open $::env(CLOCK_SPEF)]
+  set text [read $source]
+  close $source
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $cap_scale PF" text]} {
+    say "FAIL no '*C_UNIT 1 PF' line in $::env(CLOCK_SPEF)"
+    exit 1
+  }
+  file mkdir $root/build/tests
+  set scaled $root/build/tests/clock_report_$corner.spef
+  set sink [open $scaled w]
+  puts -nonewline $sink $text
+  close $sink
+  say "parasitics from $::env(CLOCK_SPEF), capacitance scaled by $cap_scale"
+  read_spef $scaled
+  file delete $scaled
 } else {
   say "parasitics estimated from placement"
   estimate_parasitics -placement
