@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) 
 # The stages call ORFS in turn and must never overlap
 .NOTPARALLEL:
 
-.PHONY: all ci signoff views picture picture-final platform synth floorplan place cts route eco final check check-withdrawn check-floorplan clean FORCE
+.PHONY: all ci signoff drc-extra views picture picture-final platform synth floorplan place cts route eco final check check-withdrawn check-floorplan clean FORCE
 all: final check
 
 # Stage inputs
@@ -162,6 +162,15 @@ views: $(STAMPS)/final.done
 # Sign-off: the command in both modes and every corner, then the project's own checks
 signoff: $(STAMPS)/final.done views
 	tests/signoff.sh
+
+# The kit's extra DRC rules on the final GDS. Sign-off leaves them out, as at a release of
+# this size (decks.extra_rules = false); this runs the command's drc check alone from a
+# run-time copy of the configuration with the setting turned on. About 2.5 hours.
+drc-extra: $(STAMPS)/final.done
+	mkdir -p $(BUILD)/extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/psi.toml > $(BUILD)/extra/psi.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/extra/psi.toml
+	signoff run $(BUILD)/extra/psi.toml --only drc --out $(BUILD)/signoff-extra -j 4
 
 # Floorplan and scan targets on the placed database. The wrong settings case must fail.
 check: check-withdrawn check-floorplan

@@ -396,3 +396,25 @@ The worst setup paths are now spread over the rule slices' queues and peaks
 and the ``rec_data`` outputs, at +0.15 to +0.2 ns; the listing above shows
 more X1 stages with slews of 1.0 to 2.2 ns on paths between +0.2 and
 +0.3 ns, which the move leaves alone since they are over the margin.
+
+
+The kit's extra DRC rules on the final GDS
+------------------------------------------
+
+Sign-off's drc check leaves the kit's extra rules out, as at a release of
+over 10,000 cells (``decks.extra_rules = false``). ``make drc-extra`` runs the
+command's drc check alone from a run-time copy of the configuration with the
+setting turned on. It ran on the final GDS of commit ffbef9e (the one of the
+sign-off run above), on 4 cores beside a routing run of another checkout::
+
+   PASS  drc          3 of 3 items passed, 8548 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules; markers in .../signoff-extra/drc
+   figures: drc_violations=0
+
+The sign-off run itself ran 590 rules. The 272 extra rules found no marker,
+so the earlier finding of the first full pass, on an older GDS, now holds for
+the signed-off one too. Density is not checked in either run. The run was
+made once, outside ``make signoff``, because it takes about two and a half
+hours.

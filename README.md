@@ -55,7 +55,7 @@ Rows that name another run say so.
 | Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.143% (1.71 mV) on the worse rail | met |
 | Power | reported from the workload run | 98.9 mW (42.6 mW in the clock network) | reported |
 | Grid current | DC limits of the technology LEF | `tests/check_em.py` on sign-off's IR report: no segment over | met |
-| DRC, LVS, antennas | clean | no marker (the kit's main rules; extra rules left out as at a release of this size), LVS and antennas pass | met |
+| DRC, LVS, antennas | clean | no marker (the kit's main rules; extra rules left out as at a release of this size, and run apart by `make drc-extra`: no marker), LVS and antennas pass | met |
 | Scan | eight chains, 0 to 6 on clk_smp, 7 on clk_host | 10,208 scan flops; `tests/scan_shift.py` shifts every chain of the final netlist | met |
 | Reset | no control output unknown after reset | `tests/four_state.py` on the final netlist | met |
 | Cells | about 31,000 | 47,780 logic cells at RULES = 4 in synthesis (100,095 with ABC's buffers), 48,370 in the final database | over the estimate, see below |
@@ -113,8 +113,9 @@ corner is met by +0.15 to +0.2 ns on many paths (rule-slice queues and
 peaks, `rec_data` outputs), and X1 stages at 1.0 to 2.2 ns of slew remain on
 paths between +0.2 and +0.3 ns, so any later change needs its timing looked
 at first; the kit's extra DRC rules are left out of the sign-off configuration as at a
-release of this size (they found no marker on the same GDS in an earlier
-whole run, in 100 minutes); the hand-off views are written from the final
+release of this size (`make drc-extra` ran them on the final GDS of commit
+ffbef9e: 862 rules, no marker, in 2 hours 22 minutes; run record "Third
+pass", section "The kit's extra DRC rules on the final GDS"); the hand-off views are written from the final
 constraints without their port drivers, which the top must apply.
 
 ## Building and testing
