@@ -256,6 +256,25 @@ table give the causes and fixes.
      - 0 (main rules)
      - 59.8%
      - 1,344,285
+   * - Kit's extra DRC rules on the ffbef9e GDS (``make drc-extra``)
+     - final, drc only
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (862 rules)
+     - 59.8%
+     - 1,344,285
+   * - ``make signoff`` from an empty build: stages at 1e3676d, views and
+       sign-off at f87bfa3; databases equal to ffbef9e's; sign-off PASS
+     - final, sign-off
+     - +0.154
+     - 0
+     - met at every corner (+0.035)
+     - 0
+     - 0 (main rules)
+     - 59.8%
+     - 1,344,285
 
 From the full-pass rows on, clocks are propagated through the built tree.
 The global-route rows use the flow's global-route parasitics; the sign-off

@@ -418,3 +418,26 @@ so the earlier finding of the first full pass, on an older GDS, now holds for
 the signed-off one too. Density is not checked in either run. The run was
 made once, outside ``make signoff``, because it takes about two and a half
 hours.
+
+
+A clean rebuild of the signed-off block (commits 1e3676d and f87bfa3)
+---------------------------------------------------------------------
+
+``make signoff`` ran in a clean clone with an empty ``build/`` on 8 threads.
+The stages ran at commit 1e3676d: synthesis to the clock tree in 20 minutes,
+global route with its repair in 62, detailed route in 49, the four ECO rounds
+in 1 hour 49 minutes and the final stage in 6, 4 hours 7 minutes in all,
+beside a 4-core DRC run. The run was then stopped after its final stage and
+the clone brought to commit f87bfa3, whose stage inputs are the same, so that
+``make signoff`` wrote the new hand-off views and ran sign-off and the
+project's checks on the same database in 32 minutes.
+
+The placed, clock-tree, routed, ECO and final databases are byte for byte
+those of the build of commit ffbef9e (SHA-256 of ``3_place.odb``,
+``4_cts.odb``, ``5_2_route.odb``, ``5_4_eco_1.odb`` to ``5_4_eco_4.odb`` and
+``6_final.odb``), so the flow repeats exactly at 8 threads. The synthesis
+netlist's file differs, and so does the GDS file, which sign-off holds again
+to the database (no shape missing, no cell different). Sign-off gave SIGNOFF
+PASS, 29 checks passed, with the same 93 figures as at commit ffbef9e except
+the RTL simulation time (11.0 s against 9.4 s). The project's checks passed
+except the cell count, which is listed.

@@ -11,7 +11,7 @@ flat block in IHP SG13G2 with nine SRAM macros of the new release (the
 withdrawn 1,024x64 shape is replaced by 512x64 banks).
 
 The block is **signed off**: `signoff run signoff/psi.toml` gives SIGNOFF
-PASS on the routed block (commit ffbef9e), judged in both modes (`func`,
+PASS on the routed block (commits ffbef9e and f87bfa3), judged in both modes (`func`,
 `shift`) at the slow, typical and fast corners after four rounds of repair
 on the routed database. One target of the requirements stays open: the cell
 count, which is over the estimate at the lowest accepted number of rules
@@ -25,18 +25,23 @@ pair north, the upper-level macro south, and the rule slices in the west.
 
 ## Targets and results
 
-Figures come from `make signoff` at commit ffbef9e. The stages up to
-routing come from `make signoff` at commit cd6ff8a from an empty `build/` on
-a new machine (their stage hashes are the same at ffbef9e); the ECO stage's
-four rounds, fill, GDS, the views and the sign-off run ran at commit
-ffbef9e. Its sign-off run gave SIGNOFF PASS (30 checks passed; the lock
-comparison does not apply in a checkout without the locked copy beside it),
-and the project's checks passed except the listed cell count.
-`signoff run signoff/psi.toml --record` on the same database gave SIGNOFF
-PASS again (29 passed; the record check does not compare while it records)
-and wrote `runs/signoff.csv`. Run record "Third pass: targeted ECO moves on the routed
-block", section "A fourth round for the slow stages of near-critical paths".
-Rows that name another run say so.
+Figures come from `make signoff` from an empty `build/` in a clean clone:
+every stage up to the final database and GDS ran at commit 1e3676d, and the
+hand-off views, the sign-off run and the project's checks at commit f87bfa3
+(no stage input differs between the two, so every stage hash is the same). It
+took 4 hours 7 minutes to GDS on 8 threads (routing to the end of detailed
+route 2 hours 10 minutes, the ECO stage's four rounds 1 hour 49 minutes),
+beside a 4-core DRC run, and 32 minutes more for the views and sign-off. Its
+routed, ECO and final databases are byte for byte those of the run at commit
+ffbef9e, so the earlier `signoff run signoff/psi.toml --record` on that
+database, which wrote `runs/signoff.csv`, still stands. The sign-off run gave
+SIGNOFF PASS (29 checks passed; the lock comparison does not apply in a
+checkout without the locked copy beside it, and the record check passed against
+`runs/signoff.csv`; of its 93 figures only the RTL simulation time differs from
+the run at commit ffbef9e, 11.0 s against 9.4 s), and the project's checks passed except
+the listed cell count. Run record "Third pass: targeted ECO moves on the
+routed block", section "A fourth round for the slow stages of near-critical
+paths". Rows that name another run say so.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
@@ -96,7 +101,7 @@ clock pin slew, and the slew and capacitance limits at every corner in both
 modes, fill,
 GDS, hand-off views for each corner and an abstract LEF with the antenna areas behind its pins (`make views`), the TopMetal2 feed points
 of the IR check, uninterrupted `make signoff` runs from an empty `build/`
-(commits ac48000 and cd6ff8a), SIGNOFF PASS (commits db17a9a and ffbef9e),
+(commits ac48000, cd6ff8a and 1e3676d with f87bfa3), SIGNOFF PASS (commits db17a9a, ffbef9e and f87bfa3),
 and CI.
 
 Open, with its row in `signoff/pending`: the cell count against the
@@ -147,7 +152,8 @@ ac48000) it took about two hours on 8 threads; at commit cd6ff8a, on another
 machine, it took 3 hours 40 minutes (routing alone about 2 hours), of which
 the ECO stage's three rounds took about an hour and the sign-off run about
 20 minutes. At commit ffbef9e the ECO stage's four rounds took 1 hour 45
-minutes. Variables
+minutes. From an empty `build/` at commits 1e3676d and f87bfa3 it took
+4 hours 40 minutes in all. Variables
 set on make's command line count as inputs of every stage, so set
 `FLOW_HOME` and `PDK_ROOT` in the environment, or every stage is redone.
 
