@@ -137,8 +137,9 @@ shift, four-state and targets checks on the placed database, and
 `signoff run --early` on the placed database. From a clean checkout it took
 15 minutes on 15 cores, beside a sign-off run (commit 9aa88c4); at commit
 5e5acf2 CI took 14 minutes 47 seconds, at commit db17a9a 16 minutes 36
-seconds, beside a sign-off run, and at commit 371f489 19 minutes 44 seconds
-on its own.
+seconds, beside a sign-off run, at commit 371f489 19 minutes 44 seconds
+on its own, and at commit c11e22c 17 minutes 39 seconds on its own (local
+clean clone, empty HOME).
 
 `make signoff` rebuilds every result from the committed files to GDS, writes
 the hand-off views (`make views`), and runs `signoff run signoff/psi.toml`
