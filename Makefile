@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) 
 # The stages call ORFS in turn and must never overlap
 .NOTPARALLEL:
 
-.PHONY: all ci signoff drc-extra views picture picture-final platform synth floorplan place cts route eco final check check-withdrawn check-floorplan clean FORCE
+.PHONY: all ci signoff drc-extra views picture picture-final platform synth floorplan place cts route eco final check check-withdrawn check-floorplan db-hashes clean FORCE
 all: final check
 
 # Stage inputs
@@ -197,6 +197,14 @@ picture-final: $(STAMPS)/final.done
 	  openroad -no_init -no_splash -exit $(SCRIPTS)/layout_shapes.tcl > $(BUILD)/picture/final_shapes.log 2>&1
 	klayout -zz -r $(SCRIPTS)/layout_picture.py -rd shapes=$(BUILD)/picture/final_shapes.txt -rd out=runs/psi_final.png \
 	  -rd width=900
+
+# SHA-256 of each stage's database, so that a later build can be compared byte for byte
+# with the one recorded in runs/ (runs/databases.sha256, written by this target)
+DB_FILES := 3_place.odb 4_cts.odb 5_2_route.odb 5_4_eco_1.odb 5_4_eco_2.odb 5_4_eco_3.odb 5_4_eco_4.odb 6_final.odb
+db-hashes: $(STAMPS)/final.done
+	cd $(RESULTS) && sha256sum $(DB_FILES) > $(ROOT)/runs/databases.sha256.tmp
+	test $$(wc -l < runs/databases.sha256.tmp) -eq $(words $(DB_FILES))
+	mv runs/databases.sha256.tmp runs/databases.sha256
 
 # Integration checks: function, model, flow through placement, floorplan and early sign-off
 ci:
