@@ -202,8 +202,9 @@ picture-final: $(STAMPS)/final.done
 # with the one recorded in runs/ (runs/databases.sha256, written by this target)
 DB_FILES := 3_place.odb 4_cts.odb 5_2_route.odb 5_4_eco_1.odb 5_4_eco_2.odb 5_4_eco_3.odb 5_4_eco_4.odb 6_final.odb
 db-hashes: $(STAMPS)/final.done
-	cd $(RESULTS) && sha256sum $(DB_FILES) > $(ROOT)/runs/databases.sha256.tmp
-	test $$(wc -l < runs/databases.sha256.tmp) -eq $(words $(DB_FILES))
+	{ echo "# SHA-256 of the stage databases of build/, written by make db-hashes (Makefile)"; \
+	  cd $(RESULTS) && sha256sum $(DB_FILES); } > runs/databases.sha256.tmp
+	test $$(grep -c '\.odb$$' runs/databases.sha256.tmp) -eq $(words $(DB_FILES))
 	mv runs/databases.sha256.tmp runs/databases.sha256
 
 # Integration checks: function, model, flow through placement, floorplan and early sign-off
