@@ -275,6 +275,17 @@ table give the causes and fixes.
      - 0 (main rules)
      - 59.8%
      - 1,344,285
+   * - ``make signoff`` from an empty build on a replaced machine, all at
+       f9ebce0; same figures; database hashes in ``runs/databases.sha256``;
+       sign-off PASS
+     - final, sign-off
+     - +0.154
+     - 0
+     - met at every corner (+0.035)
+     - 0
+     - 0 (main rules)
+     - 59.8%
+     - 1,344,285
 
 From the full-pass rows on, clocks are propagated through the built tree.
 The global-route rows use the flow's global-route parasitics; the sign-off

@@ -441,3 +441,36 @@ to the database (no shape missing, no cell different). Sign-off gave SIGNOFF
 PASS, 29 checks passed, with the same 93 figures as at commit ffbef9e except
 the RTL simulation time (11.0 s against 9.4 s). The project's checks passed
 except the cell count, which is listed.
+
+
+A rebuild on a replaced machine (commit f9ebce0)
+-------------------------------------------------
+
+The machine was replaced, with an empty ``/var/cache``, so no database of the
+earlier builds was left. ``make signoff`` ran at commit f9ebce0 in a clean
+clone with an empty ``build/`` on 8 threads, with no other run beside it:
+synthesis to the clock tree in 14 minutes, global route with its repair in
+53, detailed route in 40, the four ECO rounds in 1 hour 14 minutes and the
+final stage in 6, 3 hours 6 minutes to GDS, and 30 minutes more for the
+hand-off views, sign-off and the project's checks (3 hours 35 minutes in
+all, from 00:09 to 03:45 UTC on 2026-12-24).
+
+The ECO rounds logged the same figures as before; the last gave setup
++0.148 ns, TNS 0 and hold +0.034 ns on its own extraction, with no slew or
+capacitance violation. Sign-off gave SIGNOFF PASS, 29 checks passed, and its
+record check passed all 18 items against ``runs/signoff.csv``. The figures
+that the README's table quotes are all the same: setup +0.154 ns at the slow
+corner, hold +0.035 ns at the fast corner, port skew 0.255 ns, clock pin slew
+108 ps, cell area 1,344,285 um2, utilization 59.8%, power 98.9 mW, IR drop
+0.143%, no DRC marker, coverage 99.1% of lines and 98.8% of branches, and
+mutants 90% and 95%; the RTL simulation took 11.5 s. The project's checks
+passed except the listed cell count (48,370 logic cells). ``make
+picture-final`` wrote a picture identical to the committed one.
+
+The databases of the earlier builds were lost with the machine, so they
+could not be compared byte for byte with these. ``make db-hashes`` now
+writes the SHA-256 of the placed, clock-tree, routed, ECO and final databases
+to ``runs/databases.sha256`` (here from this build), so that a later build can
+be compared with ``sha256sum -c`` in ``build/flow/results/ihp-sg13g2/psi/base``.
+The last ECO database and the final database have the same hash, as the
+final stage adds no fill and changes nothing.

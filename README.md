@@ -11,7 +11,7 @@ flat block in IHP SG13G2 with nine SRAM macros of the new release (the
 withdrawn 1,024x64 shape is replaced by 512x64 banks).
 
 The block is **signed off**: `signoff run signoff/psi.toml` gives SIGNOFF
-PASS on the routed block (commits ffbef9e and f87bfa3), judged in both modes (`func`,
+PASS on the routed block (commits ffbef9e, f87bfa3 and f9ebce0), judged in both modes (`func`,
 `shift`) at the slow, typical and fast corners after four rounds of repair
 on the routed database. One target of the requirements stays open: the cell
 count, which is over the estimate at the lowest accepted number of rules
@@ -25,23 +25,21 @@ pair north, the upper-level macro south, and the rule slices in the west.
 
 ## Targets and results
 
-Figures come from `make signoff` from an empty `build/` in a clean clone:
-every stage up to the final database and GDS ran at commit 1e3676d, and the
-hand-off views, the sign-off run and the project's checks at commit f87bfa3
-(no stage input differs between the two, so every stage hash is the same). It
-took 4 hours 7 minutes to GDS on 8 threads (routing to the end of detailed
-route 2 hours 10 minutes, the ECO stage's four rounds 1 hour 49 minutes),
-beside a 4-core DRC run, and 32 minutes more for the views and sign-off. Its
-routed, ECO and final databases are byte for byte those of the run at commit
-ffbef9e, so the earlier `signoff run signoff/psi.toml --record` on that
-database, which wrote `runs/signoff.csv`, still stands. The sign-off run gave
-SIGNOFF PASS (29 checks passed; the lock comparison does not apply in a
-checkout without the locked copy beside it, and the record check passed against
-`runs/signoff.csv`; of its 93 figures only the RTL simulation time differs from
-the run at commit ffbef9e, 11.0 s against 9.4 s), and the project's checks passed except
-the listed cell count. Run record "Third pass: targeted ECO moves on the
-routed block", section "A fourth round for the slow stages of near-critical
-paths". Rows that name another run say so.
+Figures come from `make signoff` from an empty `build/` in a clean clone at
+commit f9ebce0, on a replaced machine with no earlier build on it: 3 hours
+6 minutes to GDS on 8 threads (detailed route to its end 1 hour 33 minutes
+after the clock tree, the ECO stage's four rounds 1 hour 14 minutes), and 30
+minutes more for the views, sign-off and the project's checks. The sign-off
+run gave SIGNOFF PASS (29 checks passed; the lock comparison does not apply
+in a checkout without the locked copy beside it, and the record check passed
+all 18 items against `runs/signoff.csv`, which `signoff run signoff/psi.toml
+--record` wrote on the build of commit ffbef9e), with the same figures as the
+earlier builds at commits ffbef9e and 1e3676d with f87bfa3, and the project's
+checks passed except the listed cell count. The SHA-256 of this build's
+databases is in `runs/databases.sha256` (`make db-hashes`). Run record
+"Third pass: targeted ECO moves on the routed block", sections "A fourth
+round for the slow stages of near-critical paths" and "A rebuild on a
+replaced machine (commit f9ebce0)". Rows that name another run say so.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
@@ -101,7 +99,7 @@ clock pin slew, and the slew and capacitance limits at every corner in both
 modes, fill,
 GDS, hand-off views for each corner and an abstract LEF with the antenna areas behind its pins (`make views`), the TopMetal2 feed points
 of the IR check, uninterrupted `make signoff` runs from an empty `build/`
-(commits ac48000, cd6ff8a and 1e3676d with f87bfa3), SIGNOFF PASS (commits db17a9a, ffbef9e and f87bfa3),
+(commits ac48000, cd6ff8a, 1e3676d with f87bfa3, and f9ebce0), SIGNOFF PASS (commits db17a9a, ffbef9e, f87bfa3 and f9ebce0),
 and CI.
 
 Open, with its row in `signoff/pending`: the cell count against the
@@ -138,8 +136,9 @@ shift, four-state and targets checks on the placed database, and
 15 minutes on 15 cores, beside a sign-off run (commit 9aa88c4); at commit
 5e5acf2 CI took 14 minutes 47 seconds, at commit db17a9a 16 minutes 36
 seconds, beside a sign-off run, at commit 371f489 19 minutes 44 seconds
-on its own, and at commit c11e22c 17 minutes 39 seconds on its own (local
-clean clone, empty HOME).
+on its own, at commit c11e22c 17 minutes 39 seconds on its own, and at
+commit f9ebce0, on a replaced machine, 15 minutes 51 seconds on its own
+(local clean clone, empty HOME).
 
 `make signoff` rebuilds every result from the committed files to GDS, writes
 the hand-off views (`make views`), and runs `signoff run signoff/psi.toml`
@@ -154,7 +153,9 @@ machine, it took 3 hours 40 minutes (routing alone about 2 hours), of which
 the ECO stage's three rounds took about an hour and the sign-off run about
 20 minutes. At commit ffbef9e the ECO stage's four rounds took 1 hour 45
 minutes. From an empty `build/` at commits 1e3676d and f87bfa3 it took
-4 hours 40 minutes in all. Variables
+4 hours 40 minutes in all, and at commit f9ebce0, on a replaced machine,
+3 hours 35 minutes. `make db-hashes` writes the SHA-256 of the stage
+databases to `runs/databases.sha256`, to compare a later build with. Variables
 set on make's command line count as inputs of every stage, so set
 `FLOW_HOME` and `PDK_ROOT` in the environment, or every stage is redone.
 
@@ -180,4 +181,4 @@ block off.
 | `flow/` | ORFS settings, constraints of both modes, floorplan, pins, grid, scan and repair scripts |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, memory map, design review, integration notes |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, the layout pictures, sign-off figures (`signoff.csv`) and database hashes (`databases.sha256`, written by `make db-hashes`) |
