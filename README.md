@@ -11,7 +11,7 @@ flat block in IHP SG13G2 with nine SRAM macros of the new release (the
 withdrawn 1,024x64 shape is replaced by 512x64 banks).
 
 The block is **signed off**: `signoff run signoff/psi.toml` gives SIGNOFF
-PASS on the routed block (commits ffbef9e, f87bfa3 and f9ebce0), judged in both modes (`func`,
+PASS on the routed block (commits ffbef9e, f87bfa3 and f9ebce0, and with the release bars, `--release`, on the build of commit f9ebce0), judged in both modes (`func`,
 `shift`) at the slow, typical and fast corners after four rounds of repair
 on the routed database. One target of the requirements stays open: the cell
 count, which is over the estimate at the lowest accepted number of rules
