@@ -419,6 +419,21 @@ the signed-off one too. Density is not checked in either run. The run was
 made once, outside ``make signoff``, because it takes about two and a half
 hours.
 
+It ran again on the final GDS of the build of commit f9ebce0 (databases as
+in ``runs/databases.sha256``), from the working checkout at commit 3cb87b2,
+on 4 cores beside the release-bar run below for its first 31 minutes::
+
+   PASS  drc          3 of 3 items passed, 6987 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules; markers in .../signoff-extra/drc
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   figures: drc_violations=0
+
+so the extra rules find no marker on the GDS that the README's figures come
+from either. The SRAM macros are black boxes in both runs.
+
 
 A clean rebuild of the signed-off block (commits 1e3676d and f87bfa3)
 ---------------------------------------------------------------------

@@ -116,9 +116,10 @@ corner is met by +0.15 to +0.2 ns on many paths (rule-slice queues and
 peaks, `rec_data` outputs), and X1 stages at 1.0 to 2.2 ns of slew remain on
 paths between +0.2 and +0.3 ns, so any later change needs its timing looked
 at first; the kit's extra DRC rules are left out of the sign-off configuration as at a
-release of this size (`make drc-extra` ran them on the final GDS of commit
-ffbef9e: 862 rules, no marker, in 2 hours 22 minutes; run record "Third
-pass", section "The kit's extra DRC rules on the final GDS"); the hand-off views are written from the final
+release of this size (`make drc-extra` ran them on the final GDS of commits
+ffbef9e and f9ebce0: 862 rules, no marker, in 2 hours 22 minutes and 1 hour
+56 minutes, with the SRAM macros as black boxes and density not checked; run
+record "Third pass", section "The kit's extra DRC rules on the final GDS"); the hand-off views are written from the final
 constraints without their port drivers, which the top must apply.
 
 ## Building and testing
