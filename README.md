@@ -11,7 +11,7 @@ flat block in IHP SG13G2 with nine SRAM macros of the new release (the
 withdrawn 1,024x64 shape is replaced by 512x64 banks).
 
 The block is **signed off**: `signoff run signoff/psi.toml` gives SIGNOFF
-PASS on the routed block (commits ffbef9e, f87bfa3 and f9ebce0, and with the release bars, `--release`, on the build of commit f9ebce0), judged in both modes (`func`,
+PASS on the routed block (commits ffbef9e, f87bfa3 and f9ebce0, and with the release bars, `--release`, on the build of commit f9ebce0, last with the ten planted faults of commit e222dbb: 31 checks passed), judged in both modes (`func`,
 `shift`) at the slow, typical and fast corners after four rounds of repair
 on the routed database. One target of the requirements stays open: the cell
 count, which is over the estimate at the lowest accepted number of rules
@@ -88,7 +88,9 @@ hierarchy does not apply to it.
 Closed: the specification and the interface description, the memory
 map, the design review table, the reference model (`model/psi_model.py`) and
 its generated cases, the full RTL, the self-checking testbench (12 runs, all
-passing, with the three goal figures), coverage and mutants, both constraint
+passing, with the three goal figures), coverage and mutants, ten planted
+faults that undo fixes of the design review, each failing the bench run that
+covers it (sign-off's faults check, patches in `tests/cases/faults`), both constraint
 modes, the run-time platform without the withdrawn shape and its test, the
 designed floorplan, pins, grid and scan chains, placement with repair, the
 clock tree with the early SRAM clock branch and the clock gates split by
@@ -111,7 +113,15 @@ document, section Results, and in the run records: four surviving mutants
 (two registers whose reset value no port can show, a host-link
 reset-handshake level that shows only after a reset pulse shorter than about
 2.6 ns, and the control state register, which every sample-domain reset
-returns to idle through the host-link closed level); setup at the slow
+returns to idle through the host-link closed level); a planted fault that
+makes the record sequence check one cycle early (review row C4), which no
+bench run catches, since the read data stays intact and the ports do not show
+the latch cycle, and which is therefore not listed for the faults check; a
+fault that removes the sequence check is caught only by the saturation run's
+watchdog; and
+an asynchronous clear of the far FIFO halves alone (the plan's form of row
+C3) passes the bench in zero-delay simulation (review document, sections
+"Planted faults" and the table); setup at the slow
 corner is met by +0.15 to +0.2 ns on many paths (rule-slice queues and
 peaks, `rec_data` outputs), and X1 stages at 1.0 to 2.2 ns of slew remain on
 paths between +0.2 and +0.3 ns, so any later change needs its timing looked
