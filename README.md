@@ -153,6 +153,8 @@ commit f9ebce0, on a replaced machine, 15 minutes 51 seconds on its own
 
 `make signoff` rebuilds every result from the committed files to GDS, writes
 the hand-off views (`make views`), and runs `signoff run signoff/psi.toml`
+(whose faults check applies the planted faults of `tests/cases/faults` to
+copies of the project, about two minutes; it is not part of `make ci`)
 and then the project's own checks (`tests/signoff.sh`): floorplan targets,
 the targets that sign-off does not judge (`tests/check_targets.py`), grid
 current against the technology LEF (`tests/check_em.py`), the scan shift and
