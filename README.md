@@ -148,8 +148,9 @@ shift, four-state and targets checks on the placed database, and
 5e5acf2 CI took 14 minutes 47 seconds, at commit db17a9a 16 minutes 36
 seconds, beside a sign-off run, at commit 371f489 19 minutes 44 seconds
 on its own, at commit c11e22c 17 minutes 39 seconds on its own, and at
-commit f9ebce0, on a replaced machine, 15 minutes 51 seconds on its own
-(local clean clone, empty HOME).
+commit f9ebce0, on a replaced machine, 15 minutes 51 seconds on its own,
+and at commit 1c552bb 13 minutes 29 seconds on its own (local clean clone,
+empty HOME).
 
 `make signoff` rebuilds every result from the committed files to GDS, writes
 the hand-off views (`make views`), and runs `signoff run signoff/psi.toml`
