@@ -51,7 +51,9 @@ and sign-off's crossings check passes on the routed block.
      - wrap, saturation
      - Pass. With the sequence check taken out, the wrap run still passes,
        because its short leaves (B = 2) let the span check reject every
-       overwritten record. Only the saturation run fails, at its watchdog
+       overwritten record. Only the saturation run fails: its zoom-0 read of
+       the saturated leaf gives a 1,025th record row, which the buffer of
+       1,024 records cannot hold
    * - R3
      - The 64-bit node word did not hold its fields. Two 24-bit width
        extremes and a 10-bit pointer leave 6 bits of count, so a leaf
@@ -287,7 +289,8 @@ sign-off run with the release bars at commit e222dbb, the check caught 10 of
    * - R2
      - No sequence check, only the span check
      - saturation
-     - Watchdog during the zoom-0 read of the saturated leaf
+     - Query gave 1025 record rows, at most 1024 can be on chip (zoom-0
+       read of the saturated leaf)
    * - R5
      - ``rule_hit`` strobes once for every qualified pulse
      - qualifier

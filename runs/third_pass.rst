@@ -542,3 +542,37 @@ every overwritten record, and fails the saturation run only at its watchdog.
 An asynchronous clear of the far FIFO halves alone (the plan's form of row
 C3) passes every run in zero-delay simulation, and the listed C3 fault also
 clears the host port registers.
+
+A named check for the fault without the sequence check
+------------------------------------------------------
+
+The bench's saturated-leaf query (saturation run) now bounds its record rows
+at 1,024, the records that the buffer holds once acquisition has stopped
+("Sebastopol-PSI memory map", section Record buffer), and stops the run at the
+first row beyond it. The correct design gives 1,023 record rows there (921 of
+leaf 0, 102 of leaf 1). With the patch that removes the sequence check (row
+R2) the run used to end at its watchdog, at 1.5 ms; it now ends at 0.77 ms
+with::
+
+   ERROR at 767718.2 ns: query gave 1025 record rows, at most 1024 can be on chip; row 1024: e40008ae 00000000 200c8000 06e00000 01019b04
+   BENCH FAIL (record rows over 1024, run saturation)
+
+``signoff run signoff/psi.toml --only lock,design,bench,coverage,mutants,faults
+--out build/signoff-bench3 -j 8`` on the changed bench, in 5 minutes 46
+seconds::
+
+   PASS  bench        16 of 16 items passed, 20 s
+   PASS  coverage     3 of 3 items passed, 24 s
+   PASS  mutants      2 of 2 items passed, 218 s
+   PASS  faults       10 of 10 items passed, 127 s
+   figures: bench_walk_cycles_per_node=2 bench_read_latency_cycles=4 bench_record_cycles_per_record=2
+
+The same four mutants survive. ``--only gatesim`` (24 of 24 items, 94 s)
+passed on the synthesized and final netlists of the f9ebce0 build. The
+correct saturated-leaf query ends at 1.32 ms, 0.18 ms inside the run's 1.5 ms
+watchdog. Under Verilator 5.046 a ``$finish`` inside a loop of a task leaves
+only that loop, and the caller runs on to its next wait: the new stop
+therefore forks ``$finish`` and waits, while the bench's older stops (response
+time-out, stopped record stream, ``hin_ready`` that never rises) can print
+further errors after their ``BENCH FAIL`` line. Each of those runs still
+fails.

@@ -1322,14 +1322,31 @@ module psi_tb;
       words.push_back(window_end[31:0]);
     endfunction
 
-    // Collect rows up to the final packet of a query
-    task automatic collect_query(ref host_packet rows[$], output host_packet final_packet);
+    // Collect rows up to the final packet of a query. With record_limit at 0 or more, a
+    // RECORD row beyond that many fails at once and stops the run.
+    task automatic collect_query(ref host_packet rows[$], output host_packet final_packet,
+                                 input int record_limit = -1);
       host_packet p;
+      int record_rows;
       rows.delete();
+      record_rows = 0;
       forever begin
         get_packet(p);
         if (p.kind() == RSP_NODE || p.kind() == RSP_RECORD || p.kind() == RSP_OFFCHIP) begin
           rows.push_back(p);
+          if (p.kind() == RSP_RECORD) record_rows++;
+          if (record_limit >= 0 && record_rows > record_limit) begin
+            fail($sformatf("query gave %0d record rows, at most %0d can be on chip; row %0d:%s",
+                           record_rows, record_limit, rows.size() - 1, p.text()));
+            $display("BENCH FAIL (record rows over %0d, run %s)", record_limit, test_name);
+            // Under Verilator 5.046 a $finish written here leaves the loop and runs the caller
+            // on, with no final packet, up to its next wait. $finish therefore runs in a
+            // process of its own while this one waits.
+            fork
+              $finish;
+            join_none
+            forever @(posedge clk_host);
+          end
           continue;
         end
         final_packet = p;
@@ -2319,13 +2336,16 @@ module psi_tb;
       if (image_end.count[0][1] == 0) fail("no record reached leaf 1, so leaf 0 is still open");
 
       // Read the whole window. The off-chip records come first and give no row for about 64,000
-      // cycles, so the response time-out is stretched for this query only.
+      // cycles, so the response time-out is stretched for this query only. Acquisition has
+      // stopped, and only the last 1,024 accepted records are on chip ("Sebastopol-PSI memory
+      // map", Record buffer; "Sebastopol-PSI interface", Pulse table), so the query as a whole,
+      // leaf 1 included, gives at most 1,024 RECORD rows.
       note("zoom-0 read of the saturated leaf");
       query_words(0, 0, WINDOW_ALL, words);
       timeout_cycles = response_timeout_cycles;
       response_timeout_cycles = 100000;
       host_send(words);
-      collect_query(rows, t);
+      collect_query(rows, t, 1024);
       response_timeout_cycles = timeout_cycles;
       check_static(0, 0, WINDOW_ALL, rows, t);
 

@@ -117,8 +117,8 @@ returns to idle through the host-link closed level); a planted fault that
 makes the record sequence check one cycle early (review row C4), which no
 bench run catches, since the read data stays intact and the ports do not show
 the latch cycle, and which is therefore not listed for the faults check; a
-fault that removes the sequence check is caught only by the saturation run's
-watchdog; and
+fault that removes the sequence check is caught by the saturation run alone
+(by its bound of 1,024 record rows a query); and
 an asynchronous clear of the far FIFO halves alone (the plan's form of row
 C3) passes the bench in zero-delay simulation (review document, sections
 "Planted faults" and the table); setup at the slow
