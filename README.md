@@ -149,8 +149,8 @@ shift, four-state and targets checks on the placed database, and
 seconds, beside a sign-off run, at commit 371f489 19 minutes 44 seconds
 on its own, at commit c11e22c 17 minutes 39 seconds on its own, and at
 commit f9ebce0, on a replaced machine, 15 minutes 51 seconds on its own,
-and at commit 1c552bb 13 minutes 29 seconds on its own (local clean clone,
-empty HOME).
+at commit 1c552bb 13 minutes 29 seconds on its own, and at commit 110eb07
+15 minutes 3 seconds on its own (local clean clone, empty HOME).
 
 `make signoff` rebuilds every result from the committed files to GDS, writes
 the hand-off views (`make views`), and runs `signoff run signoff/psi.toml`
