@@ -259,6 +259,11 @@ vertical TopMetal1 straps over the whole core. Join them from horizontal
 TopMetal2 straps of the chip where those cross them. The SRAM supplies
 (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are connected inside the block.
 
+The block's fill carries no decoupling cells. It uses ``sg13g2_fill_1`` and
+``sg13g2_fill_2`` only, without the ``sg13g2_decap_4`` and ``sg13g2_decap_8``
+of the platform's default fill, so you must plan the block's decoupling in the
+chip.
+
 Strap pitch and feed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

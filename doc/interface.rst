@@ -229,8 +229,8 @@ The numerator never exceeds the denominator, and the denominator is at least 1.
 A rule reports at most two leading and two trailing crossings in one word,
 counted in sample order. A third or later crossing of either kind in the word is
 lost. A pulse whose leading or trailing crossing is lost produces no record, no
-strobe and no interval update, and the rule's next record carries the ``LOST``
-flag.
+strobe and no interval update, and the record of the rule's next kept pulse
+carries the ``LOST`` flag.
 
 Pulse measurements
 ^^^^^^^^^^^^^^^^^^
@@ -248,7 +248,8 @@ any number of words.
      - Timestamp of the trailing crossing
    * - width
      - End time minus the leading crossing's timestamp, in sixteenths,
-       saturating at ``0xFFFFFF`` (flag ``WIDTH_SAT``)
+       saturating at ``0xFFFFFF`` (flag ``WIDTH_SAT``, set only when the true
+       value exceeds ``0xFFFFFF``)
    * - peak
      - Raw sample value ``x`` at the extreme of the pulse: the largest ``x``
        of the samples with ``s`` active for a positive rule, the smallest for a
@@ -256,10 +257,11 @@ any number of words.
    * - interval
      - This pulse's leading timestamp minus the previous pulse's leading
        timestamp, in sixteenths, saturating at ``0xFFFFFF`` (flag
-       ``INTERVAL_SAT``). The previous pulse is the last pulse of the rule that
-       reached its trailing crossing without a lost crossing, qualified or not.
+       ``INTERVAL_SAT``, set only when the true value exceeds ``0xFFFFFF``).
+       The previous pulse is the last pulse of the rule that reached its
+       trailing crossing without a lost crossing, qualified or not.
        With no previous pulse since reset or enable, the interval is
-       ``0xFFFFFF`` with flag ``NO_PREV``
+       ``0xFFFFFF`` with flag ``NO_PREV`` and without ``INTERVAL_SAT``
 
 A pulse qualifies when all three windows hold, bounds included:
 ``width_min <= width <= width_max``, ``amp_min <= peak <= amp_max`` and
@@ -283,17 +285,20 @@ two pulses waiting for the record builder. The builder takes the oldest pulse,
 by the clock count of its end time, then by lower rule number, then by sample
 order. Records therefore leave in the order in which their pulses ended, at the
 word's resolution. A pulse that finds its rule's two places full is dropped,
-the rule's drop counter counts it, and the rule's next record carries the
-``DROP`` flag. Whether a pulse that arrives in the cycle in which the builder
-frees a place is kept or dropped is left to the implementation. The testbench
-checks the drop accounting, not the cycle.
+the rule's drop counter counts it, and the record of the rule's next kept
+pulse carries the ``DROP`` flag. Whether a pulse that arrives in the cycle in
+which the builder frees a place is kept or dropped is left to the
+implementation. The testbench checks the drop accounting, not the cycle.
 
 The builder accepts at most one record in every second cycle (the write slots,
 see `Memory slots`_). An accepted record receives the next 20-bit sequence
 number (0 after reset, wrapping), is written to the on-chip record buffer, is
 passed to the index and to the segment table, and enters a four-entry output
-FIFO towards ``rec_*``. When that FIFO is full the builder accepts nothing. The
-stream on ``rec_*`` is exactly the accepted records in sequence order.
+FIFO towards ``rec_*``. When that FIFO is full the builder accepts nothing. A
+long stall of ``rec_ready`` therefore keeps at most ``4 + 2 * RULES + 1``
+pulses: the four in the output FIFO, two in each rule's places and one in the
+builder's pick register. The stream on ``rec_*`` is exactly the accepted
+records in sequence order.
 
 Record format
 ^^^^^^^^^^^^^
@@ -329,8 +334,8 @@ Record format
        bit 4 ``INTERVAL_SAT``, bits 7:5 zero
 
 The leading timestamp is ``end_time - width`` unless ``WIDTH_SAT`` is set.
-``DROP`` and ``LOST`` report events since the rule's previous record and are
-cleared once reported.
+``DROP`` and ``LOST`` report events since the rule's previous kept pulse and
+are cleared once reported. They mark a gap just before the flagged record.
 
 
 Segments
@@ -340,6 +345,8 @@ Segment 0 is open from reset, with trigger count 0. A valid word with
 ``smp_seg`` high opens the next segment (numbers wrap at 256), and its clock
 count is that segment's trigger count. A marker in the next valid word after a
 marker word is ignored (words with ``smp_valid`` low do not count) and sets the status bit ``MARKER_IGNORED``.
+A marker word is any valid word with ``smp_seg`` high, so a run of marker words
+opens one segment.
 Segments must be at least two words long.
 
 A pulse belongs to the segment of the word that holds its trailing crossing.
@@ -500,8 +507,10 @@ Commands
 
 A header with another type, or with a ``len`` that the type does not take, is
 answered with ``ERROR`` (code 2) once its ``len`` payload words have arrived.
-A ``WRITE`` or ``READ`` to an address that the register map does not list is
-answered with ``ERROR`` (code 3), and the write has no effect.
+``WRITE`` and ``READ`` take all 24 ``arg`` bits as the address. A ``WRITE`` or
+``READ`` to an address that the register map does not list is answered with
+``ERROR`` (code 3), and the write has no effect. Bits of ``arg`` and of the
+``QUERY`` window words that a command does not use are ignored.
 
 Responses
 ^^^^^^^^^
@@ -519,7 +528,7 @@ Responses
      - 4, status
      - Node reads; record reads; walk cycles; bits 7:0 longest record-read
        latency in cycles (0 with no record read), bits 15:8 zero and bits 31:16
-       off-chip records. Status 0 complete,
+       off-chip records, saturating at 65,535. Status 0 complete,
        1 aborted by ``ARM``, 2 index not armed
    * - ``ACK``
      - 0x9
@@ -561,16 +570,20 @@ Every command gets exactly one final response: ``ACK``, ``DATA``, ``ARMED``,
 ``HEADER``, ``TRAILER`` or ``ERROR``. ``NODE``, ``RECORD`` and ``OFFCHIP``
 rows come only before a ``TRAILER``. Commands are carried out in the order of
 arrival, and a command's response is complete before the next command's
-response begins. The only exception is ``ARM`` behind a running ``QUERY``: the
-query stops after its current row, its ``TRAILER`` carries status 1, and the
-``ARMED`` response follows.
+response begins. The only exception is ``ARM`` as the next command after a
+running ``QUERY``: the query stops after its current row, its ``TRAILER``
+carries status 1, and the ``ARMED`` response follows. Otherwise the query
+completes. A ``QUERY`` while the index is not armed gets ``TRAILER`` status 2,
+also with an ``ARM`` directly behind it.
 
 Pulse table
 ^^^^^^^^^^^
 
-The query's window is ``[start, end)`` in timestamp units. A node overlaps the
-window when its span (from its first leaf's start to its last leaf's end,
-shifted to timestamp units) starts before ``end`` and ends after ``start``.
+The query's window is ``[start, end)`` in timestamp units. Send a window with
+``start < end``. For any other window the rows and the trailer are free. A
+node overlaps the window when its span (from its first leaf's start to its last
+leaf's end, shifted to timestamp units) starts before ``end`` and ends after
+``start``.
 The query walks the tree from level 2 down to its zoom level, in ascending node
 order, and descends only into nodes that overlap and are not empty.
 
@@ -628,7 +641,9 @@ not affected by ``rst_host_n``.
      - ``STATUS``
      - RO
      - Bit 0 ``ARMED``, bit 1 ``CLEARING``, bit 2 ``INDEX_FULL``, bit 3
-       ``MARKER_IGNORED`` (sticky), bit 4 ``QUERY_BUSY``
+       ``MARKER_IGNORED`` (sticky), bit 4 ``QUERY_BUSY`` (reads 0 over the
+       host link, because a ``READ`` is carried out after any query ahead of
+       it)
    * - 0x002
      - ``RULE_ENABLE``
      - RW
@@ -690,15 +705,23 @@ Enable and disable
 
 Enabling a rule (its bit going from 0 to 1) clears its open pulse, its
 hysteresis state and its previous pulse. The rule acts on every word sampled
-after its ``ACK`` appears on ``hout_data``. Disabling a rule forces its qualifier
-idle at once. A pulse open at that moment is discarded. Pulses that had ended
-still pass through the rule's pipeline, strobe and wait for the builder as
-usual. The rule's clock stops only when its pipeline and its two places are
-empty.
+after its ``ACK`` appears on ``hout_data``. Words sampled between a
+``RULE_ENABLE`` write and its ``ACK`` may be processed with the old or the new
+enable. Disabling a rule forces its qualifier idle at once. A pulse open at
+that moment is discarded. Pulses that had ended still pass through the rule's
+pipeline, strobe and wait for the builder as usual. A pulse has ended once the
+word that holds its trailing crossing has been sampled. The rule's clock stops
+only when its pipeline and its two places are empty. Pending ``DROP`` and
+``LOST`` reports are kept across a disable and an enable.
 
 A limit written while its rule is enabled applies to every pulse that ends in
 a word sampled after the ``ACK``. A pulse whose trailing crossing is in flight
 when the write lands may be judged on the old or the new value.
+
+A ``LEVELS`` write to an enabled rule applies from the first word sampled after
+its ``ACK`` and keeps the hysteresis state. The fraction of the first crossing
+after it, and the peak of a pulse that is open across a change of polarity, are
+free.
 
 
 Memory slots
@@ -777,9 +800,12 @@ on ``hout_*`` is completed with words ``0xF0000001``. Then each aborted command,
 including one whose words are still arriving on ``hin_*`` (its remaining words
 are taken and discarded), gets one ``ERROR`` packet with code 1
 (``0xF0000001``), unless the padded packet was its final response. These words
-come from the host side and do not wait for the FIFOs. ``hin_ready`` stays low
+come from the host side and do not wait for the FIFOs. ``hin_ready`` falls
+within three ``clk_host`` cycles after ``rst_smp_n`` is asserted and stays low
 until both halves of each crossing FIFO are out of reset, and rises within 12
-``clk_host`` cycles after both resets have been released.
+``clk_host`` cycles after both resets have been released. A command whose first
+word is taken before ``hin_ready`` falls is aborted in the same way, so it gets
+exactly one final response.
 
 Host-domain reset
 ^^^^^^^^^^^^^^^^^
