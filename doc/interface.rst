@@ -353,7 +353,10 @@ A pulse belongs to the segment of the word that holds its trailing crossing.
 Segment ``n``'s header is closed when the first record of a later segment is
 accepted, or, for a segment with no records, once no pulse of segment ``n`` or
 earlier can still arrive (its later marker has passed the slices and no such
-pulse waits in the builder).
+pulse waits in the builder). A stall of ``rec_ready`` can leave any number of
+segments waiting to close. Each of the newest 256 segments still reads its own
+header. An older segment, whose number a newer one has taken, is left without a
+header, and its records leave on ``rec_*`` in sequence as usual.
 
 Segment header
 ^^^^^^^^^^^^^^
@@ -383,10 +386,12 @@ Segment header
      -
 
 A read of a segment that has not closed returns its trigger count with the
-``first`` and ``count`` that stand at the read: the running values for the
-segment that collects records, and count 0 with the next sequence number for a
-later one. A read of a segment that has not been opened since reset returns an
-undefined header.
+``first`` and ``count`` that stand at the read. These are the running values for
+the segment that collects records, counting every record accepted before the
+read. A later segment reads count 0 with the next sequence number, or count 1
+with its first record's sequence number once that record has been accepted
+while earlier segments close. A read of a segment that has not been opened
+since reset returns an undefined header.
 
 
 Summary tree
@@ -739,8 +744,9 @@ upper memory holds both levels. The leaf and the level-1 node are written in the
 record's slot and the level-2 node waits for the next write slot with no
 level-1 write, while records are still accepted. Only if a second level-2 node
 closes while one is pending does the builder accept no record in that slot.
-A record of a later segment is also held while earlier empty segments are being
-closed, one header in each write slot.
+The first record of a later segment is accepted while earlier empty segments
+are being closed, one header in each write slot, and the records after it are
+held until they have closed.
 
 
 Collisions and their outcome

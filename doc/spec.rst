@@ -193,6 +193,18 @@ The segment marker travels down the same stages as the word, so each pulse is
 tagged at its end with the segment of the word that holds its trailing
 crossing.
 
+A stall of ``rec_ready`` puts no bound on how far the newest segment runs ahead
+of the segment that collects records, while the 8-bit tag repeats every 256
+segments. Each pending pulse (in a rule's two places, the builder's pick
+register and the record buffer's hold register) therefore carries a superseded
+flag, set at the edge where the queue-stage segment moves 256 segments past its
+tag. The segment table numbers segments with 10 bits. A tag without the flag
+lies at most 255 segments behind the queue-stage segment, which gives its full
+number. The open segment is closed by force once it is 256 segments behind as
+well, so every distance in the table stays below 512. A forced header is never
+read, because a newer segment has taken its address. A superseded record counts
+in no header and moves the open segment's ``first`` past itself.
+
 Disabling a rule forces its qualifier idle at once, but the slice clock runs
 while anything is left in the slice. The slice clock gate closes only when the
 slice pipeline and its pending queue are both empty. Closing it earlier would
@@ -247,8 +259,10 @@ still accepted. Only a second level-2 close, while one is still pending, stops
 record acceptance for one write slot. Each record closes at most one node of
 each level, so one pending level-2 register and this stall are enough.
 
-A record of a later segment is also held while earlier empty segments are
-being closed, at one header in each write slot.
+The first record of a later segment is accepted and waits in the record
+buffer's hold register while the earlier empty segments close, one header in
+each write slot. The records after it are held until then. A header read in
+that time counts the waiting record in its segment.
 
 Query
 ^^^^^

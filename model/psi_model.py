@@ -543,9 +543,15 @@ def segment_headers(segments, records):
     per_segment = [[] for _ in segments]
     current = 0
     for seq, value in records:
-        number = unpack_record(value).segment
-        while segments[current][0] != number:
+        record = unpack_record(value)
+
+        # place the record in the newest segment opened at or before its word, since
+        # the 8-bit number repeats every 256 segments
+        while current + 1 < len(segments) and segments[current + 1][1] <= record.end_clock():
             current += 1
+        if segments[current][0] != record.segment:
+            raise ValueError("record %d carries segment %d, opened segment is %d"
+                             % (seq, record.segment, segments[current][0]))
         per_segment[current].append(seq)
 
     headers = {}

@@ -45,15 +45,17 @@ module psi
   logic [43:0]             count_now;
   logic                    write_slot;
   logic                    marker_valid;
-  logic [7:0]              marker_segment;
+  logic [9:0]              marker_segment;
   logic [43:0]             marker_count;
   logic                    marker_ignored;
-  logic [7:0]              segment_latest;
+  logic [9:0]              segment_latest;
   logic [127:0]            spine_early;
   logic [7:0]              spine_previous;
   logic [127:0]            spine_peak;
   logic [43:0]             spine_count;
-  logic [7:0]              spine_segment;
+  logic [9:0]              spine_segment;
+  logic                    supersede_valid;
+  logic [7:0]              supersede_tag;
 
   // Slices and record builder
   logic [RULES-1:0]        rule_enable;
@@ -66,10 +68,12 @@ module psi
   logic                    acc_valid;
   logic [127:0]            acc_record;
   logic [19:0]             acc_seq;
+  logic                    acc_superseded;
   logic [19:0]             seq_next;
   logic                    oldest_valid;
   logic [7:0]              oldest_segment;
-  logic [7:0]              seg_tag_now;
+  logic                    oldest_superseded;
+  logic [9:0]              seg_tag_now;
 
   // Configuration bus
   logic                    cfg_wr;
@@ -175,26 +179,28 @@ module psi
 
   // Sample input
   psi_sample_in u_sample_in (
-    .clk            (clk_smp),
-    .rst_n          (smp_rst_n),
-    .smp_data       (smp_data),
-    .smp_valid      (smp_valid),
-    .smp_seg        (smp_seg),
-    .word_data      (word_data),
-    .word_valid     (word_valid),
-    .word_count     (),
-    .count_now      (count_now),
-    .write_slot     (write_slot),
-    .marker_valid   (marker_valid),
-    .marker_segment (marker_segment),
-    .marker_count   (marker_count),
-    .marker_ignored (marker_ignored),
-    .segment_latest (segment_latest),
-    .spine_early    (spine_early),
-    .spine_previous (spine_previous),
-    .spine_peak     (spine_peak),
-    .spine_count    (spine_count),
-    .spine_segment  (spine_segment)
+    .clk             (clk_smp),
+    .rst_n           (smp_rst_n),
+    .smp_data        (smp_data),
+    .smp_valid       (smp_valid),
+    .smp_seg         (smp_seg),
+    .word_data       (word_data),
+    .word_valid      (word_valid),
+    .word_count      (),
+    .count_now       (count_now),
+    .write_slot      (write_slot),
+    .marker_valid    (marker_valid),
+    .marker_segment  (marker_segment),
+    .marker_count    (marker_count),
+    .marker_ignored  (marker_ignored),
+    .segment_latest  (segment_latest),
+    .spine_early     (spine_early),
+    .spine_previous  (spine_previous),
+    .spine_peak      (spine_peak),
+    .spine_count     (spine_count),
+    .spine_segment   (spine_segment),
+    .supersede_valid (supersede_valid),
+    .supersede_tag   (supersede_tag)
   );
 
   // Rule slices
@@ -202,30 +208,32 @@ module psi
     psi_rule_slice #(
       .RULE (r)
     ) u_slice (
-      .clk            (clk_smp),
-      .rst_n          (smp_rst_n),
-      .scan_en        (scan_en),
-      .rule_enable    (rule_enable[r]),
-      .word_data      (word_data),
-      .word_valid     (word_valid),
-      .spine_early    (spine_early),
-      .spine_previous (spine_previous),
-      .spine_peak     (spine_peak),
-      .spine_count    (spine_count),
-      .spine_segment  (spine_segment),
-      .cfg_wr         (cfg_wr),
-      .cfg_rd         (cfg_rd),
-      .cfg_addr       (cfg_addr),
-      .cfg_wdata      (cfg_wdata),
-      .cfg_rvalid     (cfg_rvalid[r]),
-      .cfg_rdata      (cfg_rdata[r]),
-      .arrival_tag    (arrival_tag),
-      .queue_insert   (queue_insert[r]),
-      .head_valid     (head_valid[r]),
-      .head_entry     (head_entry[r]),
-      .head_pop       (head_pop[r]),
-      .drop_count     (),
-      .rule_hit       (rule_hit[r])
+      .clk             (clk_smp),
+      .rst_n           (smp_rst_n),
+      .scan_en         (scan_en),
+      .rule_enable     (rule_enable[r]),
+      .word_data       (word_data),
+      .word_valid      (word_valid),
+      .spine_early     (spine_early),
+      .spine_previous  (spine_previous),
+      .spine_peak      (spine_peak),
+      .spine_count     (spine_count),
+      .spine_segment   (spine_segment[7:0]),
+      .cfg_wr          (cfg_wr),
+      .cfg_rd          (cfg_rd),
+      .cfg_addr        (cfg_addr),
+      .cfg_wdata       (cfg_wdata),
+      .cfg_rvalid      (cfg_rvalid[r]),
+      .cfg_rdata       (cfg_rdata[r]),
+      .arrival_tag     (arrival_tag),
+      .queue_insert    (queue_insert[r]),
+      .head_valid      (head_valid[r]),
+      .head_entry      (head_entry[r]),
+      .head_pop        (head_pop[r]),
+      .drop_count      (),
+      .supersede_valid (supersede_valid),
+      .supersede_tag   (supersede_tag),
+      .rule_hit        (rule_hit[r])
     );
   end
 
@@ -233,27 +241,31 @@ module psi
   psi_record_builder #(
     .RULES (RULES)
   ) u_record_builder (
-    .clk            (clk_smp),
-    .rst_n          (smp_rst_n),
-    .scan_en        (scan_en),
-    .head_valid     (head_valid),
-    .head_entry     (head_entry),
-    .head_pop       (head_pop),
-    .queue_insert   (queue_insert),
-    .arrival_tag    (arrival_tag),
-    .spine_segment  (spine_segment),
-    .write_slot     (write_slot),
-    .acc_hold       (acc_hold),
-    .acc_valid      (acc_valid),
-    .acc_record     (acc_record),
-    .acc_seq        (acc_seq),
-    .seq_next       (seq_next),
-    .oldest_valid   (oldest_valid),
-    .oldest_segment (oldest_segment),
-    .seg_tag_now    (seg_tag_now),
-    .rec_data       (rec_data),
-    .rec_valid      (rec_valid),
-    .rec_ready      (rec_ready)
+    .clk               (clk_smp),
+    .rst_n             (smp_rst_n),
+    .scan_en           (scan_en),
+    .head_valid        (head_valid),
+    .head_entry        (head_entry),
+    .head_pop          (head_pop),
+    .queue_insert      (queue_insert),
+    .arrival_tag       (arrival_tag),
+    .spine_segment     (spine_segment),
+    .supersede_valid   (supersede_valid),
+    .supersede_tag     (supersede_tag),
+    .write_slot        (write_slot),
+    .acc_hold          (acc_hold),
+    .acc_valid         (acc_valid),
+    .acc_record        (acc_record),
+    .acc_seq           (acc_seq),
+    .acc_superseded    (acc_superseded),
+    .seq_next          (seq_next),
+    .oldest_valid      (oldest_valid),
+    .oldest_segment    (oldest_segment),
+    .oldest_superseded (oldest_superseded),
+    .seg_tag_now       (seg_tag_now),
+    .rec_data          (rec_data),
+    .rec_valid         (rec_valid),
+    .rec_ready         (rec_ready)
   );
 
   // Record buffer
@@ -354,24 +366,30 @@ module psi
 
   // Segment table
   psi_segment_table u_segment_table (
-    .clk            (clk_smp),
-    .rst_n          (smp_rst_n),
-    .scan_en        (scan_en),
-    .write_slot     (write_slot),
-    .marker_valid   (marker_valid),
-    .marker_count   (marker_count),
-    .latest_segment (segment_latest),
-    .hold_valid     (hold_valid),
-    .hold_segment   (hold_record[119:112]),
-    .hold_seq       (hold_seq),
-    .seq_next       (seq_next),
-    .seg_tag_now    (seg_tag_now),
-    .oldest_valid   (oldest_valid),
-    .oldest_segment (oldest_segment),
-    .header_read    (header_read),
-    .header_segment (header_segment),
-    .header_data    (header_data),
-    .segment_hold   (segment_hold)
+    .clk               (clk_smp),
+    .rst_n             (smp_rst_n),
+    .scan_en           (scan_en),
+    .write_slot        (write_slot),
+    .marker_valid      (marker_valid),
+    .marker_count      (marker_count),
+    .latest_segment    (segment_latest),
+    .spine_segment     (spine_segment),
+    .supersede_valid   (supersede_valid),
+    .supersede_tag     (supersede_tag),
+    .acc_valid         (acc_valid),
+    .acc_superseded    (acc_superseded),
+    .hold_valid        (hold_valid),
+    .hold_segment      (hold_record[119:112]),
+    .hold_seq          (hold_seq),
+    .seq_next          (seq_next),
+    .seg_tag_now       (seg_tag_now),
+    .oldest_valid      (oldest_valid),
+    .oldest_segment    (oldest_segment),
+    .oldest_superseded (oldest_superseded),
+    .header_read       (header_read),
+    .header_segment    (header_segment),
+    .header_data       (header_data),
+    .segment_hold      (segment_hold)
   );
 
   // Query engine
@@ -443,7 +461,7 @@ module psi
     .index_shift        (index_shift),
     .seq_next           (seq_next),
     .marker_ignored     (marker_ignored),
-    .segment_latest     (segment_latest),
+    .segment_latest     (segment_latest[7:0]),
     .clear_busy         (clear_busy),
     .index_armed        (index_armed),
     .index_full         (index_full),

@@ -13,7 +13,9 @@ module psi_record_builder #(
   output logic [RULES-1:0]        head_pop,
   input  logic [RULES-1:0]        queue_insert,
   output logic [5:0]              arrival_tag,
-  input  logic [7:0]              spine_segment,
+  input  logic [9:0]              spine_segment,
+  input  logic                    supersede_valid,
+  input  logic [7:0]              supersede_tag,
 
   // Memory side
   input  logic                    write_slot,
@@ -21,10 +23,12 @@ module psi_record_builder #(
   output logic                    acc_valid,
   output logic [127:0]            acc_record,
   output logic [19:0]             acc_seq,
+  output logic                    acc_superseded,
   output logic [19:0]             seq_next,
   output logic                    oldest_valid,
   output logic [7:0]              oldest_segment,
-  output logic [7:0]              seg_tag_now,
+  output logic                    oldest_superseded,
+  output logic [9:0]              seg_tag_now,
 
   // East port
   output logic [127:0]            rec_data,
@@ -52,6 +56,9 @@ module psi_record_builder #(
   logic                   load_pick;
   logic                   pick_clk;
   logic [19:0]            sequence_number;
+  logic                   pick_superseded;
+  logic                   pick_passed;
+  logic                   popped_passed;
 
   logic [1:0]             buffer_valid;
   logic [127:0]           buffer_data_0;
@@ -180,9 +187,22 @@ module psi_record_builder #(
     end
   end
 
-  assign acc_record = pick_record;
-  assign acc_seq    = sequence_number;
-  assign seq_next   = sequence_number;
+  // Carry the superseded flag of the queue entry beside the record
+  assign popped_passed = popped[127] | (supersede_valid & (popped[119:112] == supersede_tag));
+  assign pick_passed   = pick_superseded | (supersede_valid & (pick_record[119:112] == supersede_tag));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_superseded <= 1'b0;
+    end else begin
+      pick_superseded <= load_pick ? popped_passed : pick_passed;
+    end
+  end
+
+  assign acc_record     = pick_record;
+  assign acc_superseded = pick_passed;
+  assign acc_seq        = sequence_number;
+  assign seq_next       = sequence_number;
 
   // Report the oldest pending pulse
   // Both outputs describe the cycle before, so seg_tag_now is the tag that
@@ -190,13 +210,15 @@ module psi_record_builder #(
   // then in a queue or in the pick register, where the oldest one is seen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      oldest_valid   <= 1'b0;
-      oldest_segment <= '0;
-      seg_tag_now    <= '0;
+      oldest_valid      <= 1'b0;
+      oldest_segment    <= '0;
+      oldest_superseded <= 1'b0;
+      seg_tag_now       <= '0;
     end else begin
-      oldest_valid   <= pick_valid | (|head_valid);
-      oldest_segment <= pick_valid ? pick_record[119:112] : chosen[119:112];
-      seg_tag_now    <= spine_segment;
+      oldest_valid      <= pick_valid | (|head_valid);
+      oldest_segment    <= pick_valid ? pick_record[119:112] : chosen[119:112];
+      oldest_superseded <= pick_valid ? pick_superseded : chosen[127];
+      seg_tag_now       <= spine_segment;
     end
   end
 

@@ -33,6 +33,10 @@ module psi_rule_slice #(
   input  logic         head_pop,
   output logic [15:0]  drop_count,
 
+  // Segment lap
+  input  logic         supersede_valid,
+  input  logic [7:0]   supersede_tag,
+
   // Trigger strobe
   output logic         rule_hit
 );
@@ -318,19 +322,21 @@ module psi_rule_slice #(
 
   // Queue qualified pulses, stage 9
   psi_slice_queue u_queue (
-    .clk          (clk),
-    .slice_clk    (slice_clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .request      (qualified),
-    .candidate    (candidate),
-    .word_lost    (word_lost_8),
-    .queue_insert (queue_insert),
-    .occupied     (queue_occupied),
-    .head_valid   (head_valid),
-    .head_entry   (head_entry),
-    .head_pop     (head_pop),
-    .drop_count   (drop_count)
+    .clk             (clk),
+    .slice_clk       (slice_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .request         (qualified),
+    .candidate       (candidate),
+    .word_lost       (word_lost_8),
+    .queue_insert    (queue_insert),
+    .occupied        (queue_occupied),
+    .head_valid      (head_valid),
+    .head_entry      (head_entry),
+    .head_pop        (head_pop),
+    .supersede_valid (supersede_valid),
+    .supersede_tag   (supersede_tag),
+    .drop_count      (drop_count)
   );
 
   // Strobe rule_hit, stages 9 and 10

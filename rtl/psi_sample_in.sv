@@ -18,17 +18,21 @@ module psi_sample_in (
 
   // Segment markers
   output logic         marker_valid,
-  output logic [7:0]   marker_segment,
+  output logic [9:0]   marker_segment,
   output logic [43:0]  marker_count,
   output logic         marker_ignored,
-  output logic [7:0]   segment_latest,
+  output logic [9:0]   segment_latest,
 
   // Delayed copies for the rule slices
   output logic [127:0] spine_early,
   output logic [7:0]   spine_previous,
   output logic [127:0] spine_peak,
   output logic [43:0]  spine_count,
-  output logic [7:0]   spine_segment
+  output logic [9:0]   spine_segment,
+
+  // Pulse tags that fall 256 segments behind at this edge
+  output logic         supersede_valid,
+  output logic [7:0]   supersede_tag
 );
 
   // Slice stage that reads the previous sample, and the stage that writes the queues
@@ -86,7 +90,7 @@ module psi_sample_in (
   // Accept markers and number the segments
   assign marker_valid   = word_valid & word_seg & ~marker_prior;
   assign marker_ignored = word_valid & word_seg & marker_prior;
-  assign marker_segment = segment_latest + 8'd1;
+  assign marker_segment = segment_latest + 10'd1;
   assign marker_count   = word_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -153,9 +157,13 @@ module psi_sample_in (
                         spine_count[21:0] + 22'(count_started)};
       marker_stage  <= {marker_stage[QUEUE_STAGE-2:1], marker_valid};
       if (marker_stage[QUEUE_STAGE-1]) begin
-        spine_segment <= spine_segment + 8'd1;
+        spine_segment <= spine_segment + 10'd1;
       end
     end
   end
+
+  // Mark the tag that the next queue-stage segment leaves 256 segments behind
+  assign supersede_valid = marker_stage[QUEUE_STAGE-1];
+  assign supersede_tag   = spine_segment[7:0] + 8'd1;
 
 endmodule

@@ -7,14 +7,20 @@ module psi_segment_table (
   input  logic         write_slot,
   input  logic         marker_valid,
   input  logic [43:0]  marker_count,
-  input  logic [7:0]   latest_segment,
+  input  logic [9:0]   latest_segment,
+  input  logic [9:0]   spine_segment,
+  input  logic         supersede_valid,
+  input  logic [7:0]   supersede_tag,
+  input  logic         acc_valid,
+  input  logic         acc_superseded,
   input  logic         hold_valid,
   input  logic [7:0]   hold_segment,
   input  logic [19:0]  hold_seq,
   input  logic [19:0]  seq_next,
-  input  logic [7:0]   seg_tag_now,
+  input  logic [9:0]   seg_tag_now,
   input  logic         oldest_valid,
   input  logic [7:0]   oldest_segment,
+  input  logic         oldest_superseded,
   input  logic         header_read,
   input  logic [7:0]   header_segment,
   output logic [95:0]  header_data,
@@ -28,7 +34,10 @@ module psi_segment_table (
   logic        open_clock_enable;
 
   // Open segment on the record side
-  logic [7:0]  open_segment;
+  // Segment numbers here have two bits more than a pulse tag. The open segment is closed
+  // by force once it falls 256 segments behind the queue stage, so every distance below
+  // stays under 512 however long rec_ready stalls.
+  logic [9:0]  open_segment;
   logic [19:0] open_first;
   logic [23:0] open_count;
 
@@ -39,9 +48,14 @@ module psi_segment_table (
   // Record not yet applied, in the hold register of the record buffer
   logic        record_waiting;
   logic        record_present;
-  logic [7:0]  record_distance;
-  logic [7:0]  tag_distance;
-  logic [7:0]  oldest_distance;
+  logic        hold_superseded;
+  logic        record_live;
+  logic        record_stale;
+  logic [9:0]  spine_distance;
+  logic [9:0]  tag_distance;
+  logic [9:0]  record_distance;
+  logic [9:0]  oldest_distance;
+  logic        open_superseded;
   logic        tag_past;
   logic        oldest_past;
 
@@ -49,6 +63,7 @@ module psi_segment_table (
   logic        count_record;
   logic        close_segment;
   logic        close_record;
+  logic        skip_record;
   logic [19:0] next_first;
 
   // Macro ports
@@ -56,13 +71,17 @@ module psi_segment_table (
   logic [47:0] hi_rdata;
 
   // Header read selects
-  logic [7:0]  read_distance;
-  logic [7:0]  latest_distance;
+  logic [9:0]  latest_distance;
+  logic [9:0]  read_distance;
+  logic        read_closed;
   logic        read_open;
   logic        read_newer;
+  logic        read_record;
   logic        read_pending;
   logic        read_marker;
   logic [19:0] newer_first;
+  logic [19:0] open_read_first;
+  logic [23:0] open_read_count;
 
   // Keep the newest trigger until its write slot
   psi_clock_gate u_marker_gate (
@@ -89,28 +108,50 @@ module psi_segment_table (
     end
   end
 
+  // Flag the held record once its segment falls 256 segments behind
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_superseded <= 1'b0;
+    end else if (acc_valid) begin
+      hold_superseded <= acc_superseded;
+    end else begin
+      hold_superseded <= hold_superseded | (supersede_valid & (hold_segment == supersede_tag));
+    end
+  end
+
   // Measure the pending record and the acquisition state from the open segment
+  // A tag without its flag lies at most 255 segments behind the spine segment that it is
+  // read with, which recovers its full number from the eight bits.
   assign record_present = hold_valid || record_waiting;
-  assign record_distance = hold_segment - open_segment;
+  assign record_live = record_present && !hold_superseded;
+  assign record_stale = record_present && hold_superseded;
+  assign spine_distance = spine_segment - open_segment;
   assign tag_distance = seg_tag_now - open_segment;
-  assign oldest_distance = oldest_segment - open_segment;
-  assign tag_past = tag_distance != 8'd0 && !tag_distance[7];
-  assign oldest_past = !oldest_valid || (oldest_distance != 8'd0 && !oldest_distance[7]);
+  assign record_distance = spine_distance - {2'd0, spine_segment[7:0] - hold_segment};
+  assign oldest_distance = tag_distance - {2'd0, seg_tag_now[7:0] - oldest_segment};
+  assign open_superseded = spine_distance >= 10'd256 && !spine_distance[9];
+  assign tag_past = tag_distance != 10'd0 && !tag_distance[9];
+  assign oldest_past = !oldest_valid
+                    || (!oldest_superseded && oldest_distance != 10'd0 && !oldest_distance[9]);
 
   // Decide in the read slot what the following write slot does.
   // A record more than one segment ahead waits in the record buffer's hold register, which
   // keeps its value because acceptance is held, while the segments before it close one by one.
+  // A superseded record counts nowhere and only moves the open segment's first past it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_record <= 1'b0;
       close_segment <= 1'b0;
       close_record <= 1'b0;
+      skip_record <= 1'b0;
       segment_hold <= 1'b0;
     end else if (!write_slot) begin
-      count_record <= record_present && record_distance == 8'd0;
-      close_segment <= record_present ? record_distance != 8'd0 : tag_past && oldest_past;
-      close_record <= record_present && record_distance == 8'd1;
-      segment_hold <= record_present && record_distance[7:1] != 7'd0;
+      count_record <= record_live && record_distance == 10'd0;
+      close_segment <= open_superseded
+                    || (record_live ? record_distance != 10'd0 : tag_past && oldest_past);
+      close_record <= record_live && record_distance == 10'd1;
+      skip_record <= record_stale;
+      segment_hold <= record_live && record_distance[9:1] != 9'd0;
     end
   end
 
@@ -123,8 +164,8 @@ module psi_segment_table (
   end
 
   // Update the open segment at the end of the write slot
-  assign open_clock_enable = write_slot && (count_record || close_segment);
-  assign next_first = record_present ? hold_seq : seq_next;
+  assign open_clock_enable = write_slot && (count_record || close_segment || skip_record);
+  assign next_first = record_live ? hold_seq : seq_next;
 
   psi_clock_gate u_open_gate (
     .clk         (clk),
@@ -139,11 +180,13 @@ module psi_segment_table (
       open_first <= '0;
       open_count <= '0;
     end else if (close_segment) begin
-      open_segment <= open_segment + 8'd1;
+      open_segment <= open_segment + 10'd1;
       open_first <= next_first;
       open_count <= {23'd0, close_record};
-    end else begin
+    end else if (count_record) begin
       open_count <= open_count + {23'd0, open_count != COUNT_MAX};
+    end else begin
+      open_first <= seq_next;
     end
   end
 
@@ -153,7 +196,7 @@ module psi_segment_table (
     .enable (write_slot ? marker_pending : header_read),
     .write  (write_slot && marker_pending),
     .read   (!write_slot && header_read),
-    .addr   (write_slot ? latest_segment : header_segment),
+    .addr   (write_slot ? latest_segment[7:0] : header_segment),
     .wdata  ({4'd0, latest_count}),
     .wmask  ({48{1'b1}}),
     .rdata  (lo_rdata)
@@ -164,26 +207,32 @@ module psi_segment_table (
     .enable (write_slot ? close_segment : header_read),
     .write  (write_slot && close_segment),
     .read   (!write_slot && header_read),
-    .addr   (write_slot ? open_segment : header_segment),
+    .addr   (write_slot ? open_segment[7:0] : header_segment),
     .wdata  ({4'd0, open_count, open_first}),
     .wmask  ({48{1'b1}}),
     .rdata  (hi_rdata)
   );
 
   // Replace stale words in the cycle after the read, where nothing above has changed
-  // except a marker, whose trigger is then taken from the register.
-  assign read_distance = header_segment - open_segment;
+  // except a marker, whose trigger is then taken from the register. The address holds the
+  // newest segment of its number, and a record accepted before the read but not yet applied
+  // is counted in its segment.
   assign latest_distance = latest_segment - open_segment;
-  assign read_open = read_distance == 8'd0;
-  assign read_newer = !read_open && read_distance <= latest_distance;
-  assign read_pending = record_present && record_distance >= read_distance;
-  assign read_marker = marker_pending && latest_segment == header_segment;
+  assign read_distance = latest_distance - {2'd0, latest_segment[7:0] - header_segment};
+  assign read_closed = read_distance[9];
+  assign read_open = read_distance == 10'd0;
+  assign read_newer = !read_closed && !read_open;
+  assign read_record = record_live && record_distance == read_distance;
+  assign read_pending = record_live && record_distance >= read_distance;
+  assign read_marker = marker_pending && latest_segment[7:0] == header_segment;
   assign newer_first = read_pending ? hold_seq : seq_next;
+  assign open_read_first = record_stale ? seq_next : open_first;
+  assign open_read_count = open_count + {23'd0, read_record && open_count != COUNT_MAX};
 
   assign header_data[43:0] = read_marker ? latest_count : lo_rdata[43:0];
   assign header_data[47:44] = 4'd0;
-  assign header_data[67:48] = read_open ? open_first : (read_newer ? newer_first : hi_rdata[19:0]);
-  assign header_data[91:68] = read_open ? open_count : (read_newer ? 24'd0 : hi_rdata[43:20]);
+  assign header_data[67:48] = read_open ? open_read_first : (read_newer ? newer_first : hi_rdata[19:0]);
+  assign header_data[91:68] = read_open ? open_read_count : (read_newer ? {23'd0, read_record} : hi_rdata[43:20]);
   assign header_data[95:92] = 4'd0;
 
 endmodule

@@ -18,6 +18,10 @@ module psi_slice_queue (
   output logic [127:0]     head_entry,
   input  logic             head_pop,
 
+  // Segment lap
+  input  logic             supersede_valid,
+  input  logic [7:0]       supersede_tag,
+
   // Drop counter, saturating
   output logic [15:0]      drop_count
 );
@@ -25,6 +29,10 @@ module psi_slice_queue (
   // Flag positions in the entry, as in the record
   localparam int DROP_BIT = 120;
   localparam int LOST_BIT = 121;
+
+  // Superseded flag in the spare top bit, and the segment tag
+  localparam int SUPERSEDED_BIT = 127;
+  localparam int SEGMENT_LSB = 112;
 
   logic [1:0]   count;
   logic [127:0] entry_0;
@@ -53,6 +61,10 @@ module psi_slice_queue (
   logic         entry_clk_1;
   logic [1:0]   dropped_last;
   logic [16:0]  drop_sum;
+  logic         superseded_0;
+  logic         superseded_1;
+  logic         passed_0;
+  logic         passed_1;
 
   // Count the free places before this cycle's pop
   // A place that the builder frees in this cycle is used from the next
@@ -137,10 +149,30 @@ module psi_slice_queue (
     end
   end
 
+  // Flag entries whose segment falls 256 segments behind
+  // The flags run on the free clock, because a lap can pass while the slice clock is stopped.
+  // A new entry carries the current tag, which the lap of this edge never matches.
+  assign passed_0 = superseded_0 | (supersede_valid & (entry_0[SEGMENT_LSB +: 8] == supersede_tag));
+  assign passed_1 = superseded_1 | (supersede_valid & (entry_1[SEGMENT_LSB +: 8] == supersede_tag));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      superseded_0 <= 1'b0;
+      superseded_1 <= 1'b0;
+    end else begin
+      superseded_0 <= load_0 ? (promote & passed_1) : passed_0;
+      superseded_1 <= load_1 ? 1'b0 : passed_1;
+    end
+  end
+
   // Offer the head
   assign queue_insert = took;
   assign occupied     = count != 2'd0;
   assign head_valid   = occupied;
-  assign head_entry   = entry_0;
+
+  always_comb begin
+    head_entry                 = entry_0;
+    head_entry[SUPERSEDED_BIT] = superseded_0;
+  end
 
 endmodule

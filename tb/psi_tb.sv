@@ -316,8 +316,15 @@ module psi_tb;
       begin
         // segment numbers wrap, so count openings from reset
         int last;
+        int opening;
         last = (rx_seg.size() > 0) ? rx_seg[rx_seg.size() - 1] : 0;
-        rx_seg.push_back(last + int'(8'(record_segment(r) - 8'(last))));
+        opening = last + int'(8'(record_segment(r) - 8'(last)));
+        // A stalled east port lets 256 or more markers pass between two records, so step on
+        // by whole laps while a later opening of the number precedes the record's word.
+        while (opening + 256 < seg_history.size() &&
+               seg_history[opening + 256] <= longint'(record_clock(r)))
+          opening += 256;
+        rx_seg.push_back(opening);
       end
       if (cut_rule >= 0) begin
         cut_got.push_back(r);
@@ -2264,6 +2271,18 @@ module psi_tb;
       hout_percent = 50;
       run_case("stream", 1'b1);
       ready_mode = 0;
+      ready_percent = 100;
+      hin_gap_percent = 0;
+      hout_mode = 0;
+      hout_percent = 100;
+
+      // stalls that leave empty segments waiting, each from a sample reset
+      smp_reset(5, 1'b0);
+      wait_hin_ready();
+      test_stall_backlog();
+      smp_reset(5, 1'b0);
+      wait_hin_ready();
+      test_stall_close();
     endtask
 
     // Queue pulses of two words each, the pulse in the second word
@@ -2611,6 +2630,11 @@ module psi_tb;
       reg_check(ADDR_SEGMENT, 32'(seg_current));
       if (!seg_ignored_seen) fail("the marker after a marker was not sent");
       reg_check(ADDR_STATUS, STATUS_MARKER_IGNORED, STATUS_MARKER_IGNORED);
+
+      // reused segment numbers behind a stalled east port, from a sample reset
+      smp_reset(5, 1'b0);
+      wait_hin_ready();
+      test_stall_alias();
     endtask
 
     // Each reset alone in mid-traffic, and an access in the first cycle after it
@@ -3161,6 +3185,234 @@ module psi_tb;
           fail("the workload was too short to saturate leaf 0");
       end else
         note("leaf count saturation at 32,767 needs +workload_words=70000, not run here");
+    endtask
+
+    // -------------------------------------------------------------------
+    // Segment table behind a stalled east port
+    // -------------------------------------------------------------------
+
+    // Valid word with one pulse, at sample 1
+    function automatic logic [127:0] pulse_word(logic [7:0] peak);
+      logic [127:0] d;
+      d = '0;
+      d[15:8] = peak;
+      return d;
+    endfunction
+
+    // Rule on levels 40 and 100, positive, with its own amplitude window
+    task automatic configure_stall_rule(int r, logic [7:0] amp_min, logic [7:0] amp_max);
+      reg_write(rule_addr(r, REG_LEVELS), {16'h0000, 8'd100, 8'd40});
+      reg_write(rule_addr(r, REG_WIDTH_MIN), 32'h0);
+      reg_write(rule_addr(r, REG_WIDTH_MAX), 32'hFFFFFF);
+      reg_write(rule_addr(r, REG_AMPLITUDE), {16'h0, amp_max, amp_min});
+      reg_write(rule_addr(r, REG_INTERVAL_MIN), 32'h0);
+      reg_write(rule_addr(r, REG_INTERVAL_MAX), 32'hFFFFFF);
+    endtask
+
+    // Segment 1 with eight rule-0 pulses, then empty segments of two words each. With rec_ready
+    // low, seven pulses wait in the FIFO, the builder and rule 0's places, and one is dropped.
+    function automatic void queue_backlog(int empty_segments);
+      queue_word(1'b1, 1'b1, pulse_word(200));
+      for (int i = 0; i < 7; i++) begin
+        queue_word(1'b1, 1'b0, '0);
+        queue_word(1'b1, 1'b0, pulse_word(200));
+      end
+      for (int i = 0; i < empty_segments; i++) begin
+        queue_word(1'b1, 1'b1, '0);
+        queue_word(1'b1, 1'b0, '0);
+      end
+    endfunction
+
+    // Pulse train in a new segment, one pulse every two words, the first in the marker word
+    function automatic void queue_train(int pulses);
+      queue_word(1'b1, 1'b1, pulse_word(200));
+      for (int i = 1; i < pulses; i++) begin
+        queue_word(1'b1, 1'b0, '0);
+        queue_word(1'b1, 1'b0, pulse_word(200));
+      end
+    endfunction
+
+    function automatic void queue_zeros(int words);
+      for (int i = 0; i < words; i++) queue_word(1'b1, 1'b0, '0);
+    endfunction
+
+    // Stall the east port behind segment 1 and its empty successors, release it, then send a
+    // pulse train in the next segment. Returns the train's opening number and first record.
+    task automatic stall_pass(int empty_segments, int train_pulses, int tail_words,
+                              output int opening, output int first);
+      int after_stall;
+      note($sformatf("rec_ready low: segment 1 with eight pulses, %0d empty segments behind it",
+                     empty_segments));
+      tolerant = 1'b1;
+      model_active = 1'b1;
+      ready_mode = 2;
+      configure_stall_rule(0, 8'd0, 8'd255);
+      reg_write(ADDR_RULE_ENABLE, 32'h1);
+      smp_cycles(4);
+
+      // queue the stall and everything behind it
+      queue_backlog(empty_segments);
+      queue_zeros(30);
+      after_stall = smp_queue.size();
+      queue_zeros(860);
+      queue_train(train_pulses);
+      queue_zeros(tail_words);
+      opening = empty_segments + 2;
+
+      // raise rec_ready after the 30 zero words
+      after_stall = smp_queue.size() - after_stall;
+      while (smp_queue.size() > after_stall) @(negedge clk_smp);
+      ready_mode = 0;
+      note($sformatf("rec_ready high, %0d records so far, segment %0d next", rx_rec.size(),
+                     opening));
+
+      // drain and check the stream
+      drain();
+      finish_stream($sformatf("stall behind %0d empty segments", empty_segments));
+      first = -1;
+      foreach (rx_seg[s]) if (rx_seg[s] == opening && first < 0) first = s;
+    endtask
+
+    // Records and drops of the train, and how long each record waited after its word
+    task automatic check_train(int opening, int first, int pulses, int drops_before);
+      logic [31:0] drops;
+      longint edge_offset;
+      longint settle;
+      int records;
+      int slow;
+      int worst;
+      int worst_at;
+
+      // count the train's records
+      records = 0;
+      foreach (rx_seg[s]) if (rx_seg[s] == opening) records++;
+      reg_read(rule_addr(0, REG_DROPS), drops);
+      note($sformatf("segment %0d: %0d records for %0d pulses, rule 0 DROPS %0d", opening,
+                     records, pulses, drops));
+      if (records != pulses || drops != 32'(drops_before))
+        fail($sformatf("segment %0d train: %0d of %0d pulses recorded and rule 0 DROPS %0d, expected all %0d and DROPS %0d",
+                       opening, records, pulses, drops, pulses, drops_before));
+      if (first < 0) return;
+
+      // Clock counts and edges differ by a constant within one reset period, so a record's
+      // wait is its edge minus the edge of its word. The first record sets the pace.
+      @(negedge clk_smp);
+      edge_offset = smp_edge - smp_count;
+      settle = rx_edge[first] - (longint'(record_clock(rx_rec[first])) + edge_offset);
+      slow = 0;
+      worst = 0;
+      worst_at = first;
+      for (int s = first; s < rx_rec.size() && rx_seg[s] == opening; s++) begin
+        int wait_cycles;
+        wait_cycles = int'(rx_edge[s] - (longint'(record_clock(rx_rec[s])) + edge_offset));
+        if (wait_cycles > worst) begin
+          worst = wait_cycles;
+          worst_at = s;
+        end
+        // Eight cycles of slack leave room for a few header writes, far below a backlog.
+        if (wait_cycles > settle + 8) begin
+          slow++;
+          if (slow <= 3)
+            fail($sformatf("record %0d of segment %0d left %0d cycles after its word, the first left after %0d",
+                           s, opening, wait_cycles, settle));
+        end
+      end
+      note($sformatf("segment %0d: first record waited %0d cycles, longest %0d (record %0d), %0d records slow",
+                     opening, settle, worst, worst_at, slow));
+      if (slow > 3)
+        fail($sformatf("%0d records of segment %0d waited more than %0d cycles", slow, opening,
+                       settle + 8));
+    endtask
+
+    // Empty segments behind a stalled east port close once nothing of theirs can arrive
+    task automatic test_stall_backlog();
+      // one pass below 128 waiting segments and one above
+      int counts[2] = '{127, 130};
+      foreach (counts[n]) begin
+        int opening;
+        int first;
+        if (n > 0) begin
+          smp_reset(5, 1'b0);
+          wait_hin_ready();
+        end
+        stall_pass(counts[n], 101, 0, opening, first);
+        check_train(opening, first, 101, 1);
+        check_all_headers();
+      end
+    endtask
+
+    // Header of a segment number reused while older openings of it have not closed
+    task automatic test_stall_alias();
+      // 300 and 600 empty segments wrap the numbers once and twice; after 255 the train itself
+      // reuses segment 1's number
+      int counts[3] = '{300, 255, 600};
+      int pulses[3] = '{1, 101, 1};
+      int tails[3] = '{2000, 0, 2000};
+      foreach (counts[n]) begin
+        int opening;
+        int first;
+        if (n > 0) begin
+          smp_reset(5, 1'b0);
+          wait_hin_ready();
+        end
+        stall_pass(counts[n], pulses[n], tails[n], opening, first);
+        if (first != 7)
+          fail($sformatf("segment %0d starts at record %0d, expected sequence 7", opening,
+                         first));
+
+        // read the newest holder of segment 1's number, then the whole lap
+        note($sformatf("segment 1's number now holds opening %0d",
+                       256 * ((opening - 1) / 256) + 1));
+        check_header(1);
+        check_all_headers();
+      end
+    endtask
+
+    // A later segment's first record while earlier empty segments close
+    task automatic test_stall_close();
+      int waited;
+      note({"rec_ready low: segment 1 with rule-0 pulses, 20 empty segments, ",
+            "segment 22 with two rule-1 pulses"});
+      tolerant = 1'b1;
+      model_active = 1'b1;
+      ready_mode = 2;
+      configure_stall_rule(0, 8'd195, 8'd205);
+      configure_stall_rule(1, 8'd150, 8'd160);
+      reg_write(ADDR_RULE_ENABLE, 32'h3);
+      smp_cycles(4);
+
+      // queue segments 1 to 22
+      queue_backlog(20);
+      queue_word(1'b1, 1'b1, pulse_word(155));
+      queue_word(1'b1, 1'b0, '0);
+      queue_word(1'b1, 1'b0, pulse_word(155));
+      queue_zeros(30);
+      while (smp_queue.size() > 0) @(negedge clk_smp);
+
+      // release the port and read segment 22 once its first record has left
+      ready_mode = 0;
+      waited = 0;
+      while (rx_rec.size() < 8) begin
+        @(posedge clk_smp);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("only %0d of 8 records left within 2,000 cycles of rec_ready",
+                         rx_rec.size()));
+          break;
+        end
+      end
+      if (rx_rec.size() >= 8) begin
+        if (rx_seg[7] != 22)
+          fail($sformatf("record 7 is of segment %0d, expected 22: %s", rx_seg[7],
+                         record_text(rx_rec[7])));
+        note($sformatf("record 7 left %0d cycles after rec_ready, reading segment 22", waited));
+        check_header(22, 1'b0);
+      end
+
+      // settle and check every header
+      drain();
+      finish_stream("segment 22 behind 20 empty segments");
+      check_all_headers();
     endtask
 
     // -------------------------------------------------------------------

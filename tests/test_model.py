@@ -139,6 +139,18 @@ def test_segments():
     check("empty segment 0 header", headers[0], 0 | 0 << 48 | 0 << 68)
     check("segment 2 header", headers[2], 5 | 1 << 48 | 1 << 68)
 
+    # a pulse, 256 empty segments, then a pulse in segment 257, which reuses number 1
+    words = [word([70, 130, 70], seg=1)]
+    for _ in range(256):
+        words += [word([70], seg=1), word([70])]
+    words += [word([70, 130, 70], seg=1)]
+    result = model.run_stream(config, words)
+    records = [(seq, rec.pack()) for seq, rec in enumerate(result.records)]
+    headers = model.segment_headers(result.segments, records)
+    check("segment 257 takes number 1", [rec.segment for rec in result.records], [1, 1])
+    check("segment 257 header", headers[1], 513 | 1 << 48 | 1 << 68)
+    check("empty segment 256 header", headers[0], 511 | 1 << 48 | 0 << 68)
+
 
 # Builder order
 def test_order():

@@ -18,9 +18,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold scan in shift
-# Scan shift enable is high while the tester shifts the chains
-set_case_analysis 1 [get_ports scan_en]
+# Hold scan mode in shift
+# Leave scan_en free, so that its paths to the scan flops and the clock gates' test enables are
+# timed here against its port budget. The chains still shift through the scan-data arcs.
 # Scan mode is high in test, so the reset pins reach the registers past their synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
