@@ -82,6 +82,12 @@ module psi_segment_table (
   logic [19:0] newer_first;
   logic [19:0] open_read_first;
   logic [23:0] open_read_count;
+  logic        read_clk;
+  logic        read_running;
+  logic [19:0] read_first;
+  logic [23:0] read_count;
+  logic        read_late_marker;
+  logic        marker_at_read;
 
   // Keep the newest trigger until its write slot
   psi_clock_gate u_marker_gate (
@@ -213,10 +219,10 @@ module psi_segment_table (
     .rdata  (hi_rdata)
   );
 
-  // Replace stale words in the cycle after the read, where nothing above has changed
-  // except a marker, whose trigger is then taken from the register. The address holds the
-  // newest segment of its number, and a record accepted before the read but not yet applied
-  // is counted in its segment.
+  // Select the running first and count at the read edge
+  // The address holds the newest segment of its number, and a record accepted before the read
+  // but not yet applied is counted in its segment. Nothing that these values depend on changes
+  // at the read edge except a marker, which the cycle after the read checks.
   assign latest_distance = latest_segment - open_segment;
   assign read_distance = latest_distance - {2'd0, latest_segment[7:0] - header_segment};
   assign read_closed = read_distance[9];
@@ -224,15 +230,40 @@ module psi_segment_table (
   assign read_newer = !read_closed && !read_open;
   assign read_record = record_live && record_distance == read_distance;
   assign read_pending = record_live && record_distance >= read_distance;
-  assign read_marker = marker_pending && latest_segment[7:0] == header_segment;
   assign newer_first = read_pending ? hold_seq : seq_next;
   assign open_read_first = record_stale ? seq_next : open_first;
   assign open_read_count = open_count + {23'd0, read_record && open_count != COUNT_MAX};
 
+  psi_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (header_read && !write_slot),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_running <= 1'b0;
+      read_first <= '0;
+      read_count <= '0;
+      marker_at_read <= 1'b0;
+    end else begin
+      read_running <= !read_closed;
+      read_first <= read_open ? open_read_first : newer_first;
+      read_count <= read_open ? open_read_count : {23'd0, read_record};
+      marker_at_read <= marker_valid;
+    end
+  end
+
+  // Replace stale words in the cycle after the read. A marker at the read edge that takes
+  // the address opens a segment that has no record yet, and its trigger is still in the register.
+  assign read_marker = marker_pending && latest_segment[7:0] == header_segment;
+  assign read_late_marker = marker_at_read && latest_segment[7:0] == header_segment;
+
   assign header_data[43:0] = read_marker ? latest_count : lo_rdata[43:0];
   assign header_data[47:44] = 4'd0;
-  assign header_data[67:48] = read_open ? open_read_first : (read_newer ? newer_first : hi_rdata[19:0]);
-  assign header_data[91:68] = read_open ? open_read_count : (read_newer ? {23'd0, read_record} : hi_rdata[43:20]);
+  assign header_data[67:48] = read_late_marker ? seq_next : (read_running ? read_first : hi_rdata[19:0]);
+  assign header_data[91:68] = read_late_marker ? 24'd0 : (read_running ? read_count : hi_rdata[43:20]);
   assign header_data[95:92] = 4'd0;
 
 endmodule
