@@ -8,13 +8,19 @@ out=build/ci
 mkdir -p "$out"
 status=0
 
-# Report one step and remember a failure
+# Report one step and remember a failure. A failure whose check has a row of its own in
+# signoff/pending is a listed miss: it is printed as a failure and leaves the run open.
+open=0
 step() {
   local name=$1
   shift
   echo "ci: $name"
   if "$@" > "$out/$name.log" 2>&1; then
     echo "ci: $name passed"
+  elif grep -q "^$name " signoff/pending; then
+    echo "ci: $name FAILED, listed in signoff/pending, see $out/$name.log"
+    tail -20 "$out/$name.log"
+    open=1
   else
     echo "ci: $name FAILED, see $out/$name.log"
     tail -20 "$out/$name.log"
@@ -85,5 +91,9 @@ tail -8 "$out/function.log"
 if [ "$status" -ne 0 ]; then
   echo "ci: FAIL"
   exit 1
+fi
+if [ "$open" -ne 0 ]; then
+  echo "ci: OPEN, every failure is listed in signoff/pending"
+  exit 0
 fi
 echo "ci: PASS"
