@@ -76,6 +76,16 @@ set_input_delay {*}$smp_edge -min 0.0 $scan_controls
 set_input_delay {*}$host_edge -max 20.0 -add_delay $scan_controls
 set_input_delay {*}$host_edge -min 0.0 -add_delay $scan_controls
 
+# Bound each scan control's other-clock copy by the shift period. The port carries a budget for
+# each clock, and the 20 ns clock-crossing bounds below would otherwise hold that copy to 20 ns
+# from the other clock's edge, which already holds its 20 ns input delay. Once it has settled
+# within its own budget the control only has to be stable at the next edge of either clock.
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_smp] -through $scan_controls \
+  -to [get_clocks clk_host]
+# The same for the host clock's copy into the sample domain
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_host] -through $scan_controls \
+  -to [get_clocks clk_smp]
+
 # Reset assertion is asynchronous. In shift the pins bypass the synchronizers and the tester holds
 # them still, so each is bounded to half the shift period like every other port, with no hold check.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_smp_n]
