@@ -685,10 +685,10 @@ pins drive at most 64 fF.
 Timing closure is met. Placement showed long paths in the slices, the
 builder, the index and the query engine, and the pipelining described above
 was made for them. The routed block needed four rounds of repair on the routed
-database; after them the sign-off run at commit ffbef9e met setup at the slow
-corner by +0.154 ns (output ``rec_data[29]``) and +0.167 ns at registers, hold
-at every corner (worst +0.035 ns, fast) and the port register skew (0.255 ns
-of 0.5 ns), in both modes. The figures of each run belong to its run record.
+database; after them the sign-off run on the layout of commit 053ea02 met
+setup at the slow corner by +0.137 ns, hold at every corner (worst +0.024 ns,
+fast) and the port register skew, in both modes. The figures of each run
+belong to its run record.
 
 ``psi`` is one flat block with no partitions, so its timing is signed off
 flat, in one piece, and flat timing across a hierarchy of hardened blocks
@@ -731,10 +731,10 @@ pins, which start at registers beside the pins or, in the walk loop, after
 about 1.7 ns of logic. In the first full pass the SRAM clock pins arrived 0.81
 to 0.90 ns ahead of the registers' mean at slow, and the routed block had 21
 SRAM input pins below zero hold slack at slow (worst -0.264 ns) and 13 at fast
-(worst -0.135 ns). In the final block (commit ffbef9e) they arrive 0.79 to 0.95
-ns ahead at slow and 0.33 to 0.41 ns ahead at fast (the project's clock
-report), and the routed-database repair has mended the hold of every SRAM
-input: sign-off finds no hold miss at any corner.
+(worst -0.135 ns). In the final block (layout of commit 053ea02) they arrive
+0.76 to 1.00 ns ahead at slow and 0.34 to 0.43 ns ahead at fast (the project's
+clock report), and the routed-database repair has mended the hold of every
+SRAM input: sign-off finds no hold miss at any corner.
 
 
 Test, clock gating and power
@@ -779,8 +779,8 @@ Status
    * - RTL
      - Complete, ``RULES`` = 4
    * - Testbench
-     - All 12 runs pass at commit d0b7a97 and in the sign-off run at commit
-       ffbef9e. See "Sebastopol-PSI design review" for coverage and the
+     - All 12 runs pass, on the RTL and the netlists, in the sign-off run on
+       the layout of commit 053ea02. See "Sebastopol-PSI design review" for coverage and the
        mutants that survive
    * - Synthesis
      - First synthesis made at commit 76883d9 (59,199 logic cells in the
@@ -790,9 +790,9 @@ Status
    * - Clock tree, routing, GDS
      - Made; after four rounds of repair on the routed database, setup, hold,
        slew, capacitance and the port register skew are met at every corner
-       in both modes (SIGNOFF PASS at commit ffbef9e)
+       in both modes (sign-off on the layout of commit 053ea02)
    * - IR drop, DRC, LVS
      - Run by sign-off on the routed block: they pass
    * - Cell count
-     - 48,370 logic cells in the final block against the estimate of about
+     - 47,360 logic cells in the final block against the estimate of about
        31,000, at the lowest accepted ``RULES``; listed as open

@@ -108,6 +108,7 @@ What was not checked
 No clock tree has been built, so the slack of every row uses ideal clocks.
 Hold was not repaired at placement. The ``scan_en`` paths in the flow mode
 carry the full 4.35 ns input budget of a functional port into about 10,000
-scan enable pins through the flow's fanout buffers. In sign-off's modes
-``scan_en`` is held by case analysis in ``func``, and in ``shift`` the period
-is 40 ns, so these paths only matter to the flow's own repair.
+scan enable pins through the flow's fanout buffers. Sign-off holds
+``scan_en`` by case analysis in ``func`` and times these paths in ``shift``,
+against its 20 ns budget of the 40 ns period (run record "Fourth pass",
+section "The scan enable in shift").

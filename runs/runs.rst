@@ -276,8 +276,7 @@ table give the causes and fixes.
      - 59.8%
      - 1,344,285
    * - ``make signoff`` from an empty build on a replaced machine, all at
-       f9ebce0; same figures; database hashes in ``runs/databases.sha256``;
-       sign-off PASS
+       f9ebce0; same figures; sign-off PASS
      - final, sign-off
      - +0.154
      - 0
@@ -286,6 +285,35 @@ table give the causes and fixes.
      - 0 (main rules)
      - 59.8%
      - 1,344,285
+   * - Segment-table mend (813413e), empty build, routed block; stopped in
+       ECO round 4
+     - ECO
+     - -2.313
+     - -58.6
+     - +0.046
+     - 0
+     - not run
+     - not taken
+     - not taken
+   * - Header read registered (053ea02), empty build, global route
+     - global route, after repair
+     - -0.10
+     - -0.13
+     - not taken
+     - 0
+     - not run
+     - not taken
+     - not taken
+   * - Header read registered (053ea02), final; sign-off with the shift
+       constraints of the closing commit
+     - final, sign-off
+     - +0.137
+     - 0
+     - met at every corner (+0.024)
+     - 0
+     - 0 (main rules)
+     - 59.2%
+     - 1,320,800
 
 From the full-pass rows on, clocks are propagated through the built tree.
 The global-route rows use the flow's global-route parasitics; the sign-off
