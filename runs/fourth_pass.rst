@@ -127,9 +127,12 @@ What failed or was not checked
 The four-state run (``tests/four_state.py``) fails and is listed. On the
 placed netlist chain 3 now ends on ``u_record_buffer.dout_hi_1[62]``, which
 holds the SRAM model's unknown word after a query reads an unwritten record
-address, so ``scan_out[3]`` is unknown in 10 cycles of traffic. On the final
-netlist no response and no record leaves in the zero-delay simulation at all,
-while sign-off's equivalence check of that netlist and its gate-level bench
-runs pass; the cause was not found in this pass. The kit's extra DRC rules
+address, so ``scan_out[3]`` is unknown in 10 cycles of traffic. On the
+netlists of ``4_cts``, ``5_2_route``, ``5_4_eco_1`` and ``6_final`` no response
+and no record leaves in the zero-delay simulation at all, while sign-off's
+equivalence check of the final netlist and its gate-level bench runs pass.
+The break comes with the clock tree, which fits the kit's flop models losing
+bits behind a clock-tree buffer in Icarus until Q has a delay; that was not
+shown in this pass. The kit's extra DRC rules
 were not run on this GDS. The bench reaches neither branch of the header
 read for a marker at the read edge.
