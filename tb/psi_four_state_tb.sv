@@ -116,6 +116,20 @@ module psi_four_state_tb;
     end
   endtask
 
+  // Scheduling races: a flop whose data input changes in the time step of its own clock edge,
+  // ahead of the edge, takes the new value. The monitor, generated from the netlist, calls
+  // race() for each such edge.
+  int races = 0;
+  int race_flops = 0;
+  task automatic race(string flop);
+    races++;
+    fail($sformatf("%s took data that changed in the time step of its clock edge (clk_smp cycle %0d, clk_host cycle %0d)",
+                   flop, smp_cycle, host_cycle));
+  endtask
+`ifdef FOUR_STATE_RACES
+  `include "four_state_races.svh"
+`endif
+
   // Sample-domain outputs, checked at every falling edge of clk_smp
   bit rec_offered = 1'b0;
   always @(negedge clk_smp) begin
@@ -435,6 +449,7 @@ module psi_four_state_tb;
              smp_checked, host_checked, records, strobes, words_sent, words_received);
     $display("four_state: unknown data while its valid was low: rec_data %0d cycles, hout_data %0d cycles",
              rec_data_unknown_idle, hout_data_unknown_idle);
+    $display("four_state: race monitor on %0d flops, %0d races", race_flops, races);
     if (failures > 0) begin
       $display("four_state: FAIL (%0d failures)", failures);
       $fatal(1);

@@ -106,18 +106,13 @@ Open, each with its row in `signoff/pending`:
 
 - The cell count against the estimate (a project check; sign-off's own size
   check passes).
-- The four-state run (`tests/four_state.py`). On the placed netlist
-  `scan_out[3]` is unknown in 10 of 7,899 cycles of functional traffic: the
-  stitch by location ends chain 3 on `u_record_buffer.dout_hi_1[62]`, the
-  record read-data register, which holds the SRAM model's unknown word after
-  a query reads a record address that has not been written. From the
-  clock-tree database on (the netlists of `4_cts`, `5_2_route`, `5_4_eco_1`
-  and `6_final` were run) no response and no record leaves at all in the
-  zero-delay simulation, while sign-off's equivalence check (final netlist
-  against the RTL) and its gate-level bench runs pass. The likely cause, not
-  yet shown, is the zero-delay race of the kit's flop models behind a
-  clock-tree buffer in Icarus, which needs a delay on Q. CI runs the check
-  on the placed netlist and reports the listed miss as open.
+- The four-state run (`tests/four_state.py`). On the placed and the final
+  netlist `scan_out[3]` is unknown in 10 of 7,899 cycles of functional
+  traffic: the stitch by location ends chain 3 on
+  `u_record_buffer.dout_hi_1[62]`, the record read-data register, which holds
+  the SRAM model's unknown word after a query reads a record address that has
+  not been written. CI runs the check on the placed netlist and reports the
+  listed miss as open.
 
 Weaknesses found by the bench, the mutants and the runs, listed in the review
 document, section Results, and in the run records: four surviving mutants
