@@ -743,7 +743,11 @@ Test, clock gating and power
 The flow inserts full scan with eight chains. Chains 0 to 6 hold the sample
 domain registers and chain 7 the host domain registers, so no chain changes
 clock and no lockup latch is needed. No chain ends on the first stage of a
-synchronizer. ``scan_en`` drives the test enable of every clock gate, and
+synchronizer, nor on a register that SRAM read data reaches through logic or
+other registers: the read data of a word never written is arbitrary, and in
+functional mode ``scan_out`` shows the chain's last register. A chain whose
+last register by location is such a one ends instead on the nearest
+register of its clock that the read data does not reach. ``scan_en`` drives the test enable of every clock gate, and
 ``scan_mode`` bypasses the reset synchronizers.
 
 Clock gates are ``sg13g2_slgcp_1`` inside ``psi_clock_gate``. They sit on most

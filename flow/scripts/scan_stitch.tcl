@@ -137,6 +137,100 @@ set chains [lmap chain $chains {
   concat [lreplace $chain $end $end] [list [lindex $chain $end]]
 }]
 
+# Find the flops that SRAM read data can reach. The models' read data is unknown until an
+# address is written, and in silicon it is arbitrary, so such a flop can hold unknown data in
+# functional traffic. Every other flop is reset and loads from reset flops and the block's
+# inputs only. The search runs forward from each macro output through any cell pin but a
+# scan flop's scan data and scan enable, which are unselected in functional mode.
+proc scan_sram_reach {block} {
+  set reached {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set visited {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $visited [$net getId]]} {
+        continue
+      }
+      dict set visited [$net getId] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}
+            || [[$inst getMaster] isBlock] || [dict exists $reached [$inst getName]]} {
+          continue
+        }
+        dict set reached [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $reached
+}
+
+# End no chain on a flop that SRAM read data reaches, since scan_out would show its unknown
+# value in functional mode. A chain whose tail is one takes a flop of its clock that is
+# neither reached nor a synchronizer's first stage nor another chain's tail, out of whichever
+# chain holds it: the one with the shortest way from the old tail through it to scan_out.
+proc scan_fit_tail {inst reached pattern} {
+  expr {![dict exists $reached [$inst getName]] && ![scan_first_stage $inst $pattern]}
+}
+set reached [scan_sram_reach $block]
+set tails [lmap chain $chains {lindex $chain end}]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set tail [lindex $chains $index end]
+  if {[scan_fit_tail $tail $reached $first_stage_pattern]} {
+    continue
+  }
+  set clock [dict get $clock_of [$tail getName]]
+  lassign [$tail getLocation] tail_x tail_y
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_out eq "NULL" || [llength [$scan_out getBPins]] == 0} {
+    error "scan_stitch: the block has no placed scan_out\[$index\] port"
+  }
+  set box [[lindex [$scan_out getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  foreach entry [dict get $flops_of $clock] {
+    lassign $entry inst x y
+    if {$inst in $tails || ![scan_fit_tail $inst $reached $first_stage_pattern]} {
+      continue
+    }
+    set distance [expr {abs($x - $tail_x) + abs($y - $tail_y) + abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]
+        || ($distance == [lindex $best 1] && [string compare [$inst getName] [[lindex $best 0] getName]] < 0)} {
+      set best [list $inst $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "scan_stitch: no flop on $clock can end chain $index away from SRAM read data"
+  }
+  lassign $best inst distance
+  set from [lsearch -exact [lmap chain $chains {expr {[lsearch -exact $chain $inst] >= 0}}] 1]
+  set position [lsearch -exact [lindex $chains $from] $inst]
+  lset chains $from [lreplace [lindex $chains $from] $position $position]
+  lset chains $index [concat [lindex $chains $index] [list $inst]]
+  lset tails $index $inst
+  puts [format "scan_stitch: chain %d ended on %s, which SRAM read data reaches; it ends on %s,\
+    taken from chain %d, %.1f um of way to scan_out" $index [$tail getName] [$inst getName] $from [expr {double($distance) / $dbu}]]
+}
+puts "scan_stitch: SRAM read data reaches [dict size $reached] cells; no chain ends on one of them"
+
 # Stitch with small buffers at the ports
 set buffer_master [$db findMaster sg13g2_buf_2]
 set report {}
