@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) 
 # The stages call ORFS in turn and must never overlap
 .NOTPARALLEL:
 
-.PHONY: all ci signoff drc-extra views picture picture-final platform synth floorplan place cts route eco final check check-withdrawn check-floorplan db-hashes clean FORCE
+.PHONY: all ci signoff drc-extra views picture picture-final platform synth floorplan place cts route eco eco-corners final check check-withdrawn check-floorplan db-hashes clean FORCE
 all: final check
 
 # Stage inputs
@@ -36,7 +36,8 @@ PLACE_INPUTS := $(STAMPS)/floorplan.sum $(SCRIPTS)/post_global_place.tcl $(SCRIP
 CTS_INPUTS := $(STAMPS)/place.sum $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl sram_clock.tcl clock_nets.tcl clock_gates.tcl)
 ROUTE_INPUTS := $(STAMPS)/cts.sum $(SCRIPTS)/pre_global_route.tcl
 ECO_INPUTS := $(STAMPS)/route.sum flow/eco.mk $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_parasitics.tcl eco_targets.tcl eco.tcl spef_drop_nets.py)
-FINAL_INPUTS := $(STAMPS)/eco.sum
+ECO_CORNER_INPUTS := $(STAMPS)/eco.sum $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_parasitics.tcl eco_targets.tcl eco_corner.tcl)
+FINAL_INPUTS := $(STAMPS)/eco_corners.sum
 
 # Hash a stage's inputs into its .sum file, which is rewritten only when the hash changes.
 # A stage's .done file keeps the hash that it was built from, and a .sum that matches it
@@ -63,6 +64,7 @@ $(call input_hash,place,$(PLACE_INPUTS))
 $(call input_hash,cts,$(CTS_INPUTS))
 $(call input_hash,route,$(ROUTE_INPUTS))
 $(call input_hash,eco,$(ECO_INPUTS))
+$(call input_hash,eco_corners,$(ECO_CORNER_INPUTS))
 $(call input_hash,final,$(FINAL_INPUTS))
 
 # Redo a stage whose database has gone missing
@@ -119,7 +121,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done $(call missing,$(RE
 # measures the routed result. Its settings are in flow/eco.mk.
 include $(ROOT)/flow/eco.mk
 eco: $(STAMPS)/eco.done
-$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done $(call missing,$(RESULTS)/5_route.odb)
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done $(call missing,$(RESULTS)/5_4_eco_$(PSI_ECO_ROUNDS).odb)
 	for round in $$(seq 1 $(PSI_ECO_ROUNDS)); do \
 	  PSI_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(ROOT)/$(SCRIPTS)/eco_extract.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_extract_$$round > /dev/null || exit 1; \
@@ -129,12 +131,31 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done $(call missing,$(RESU
 	  sed "s/^eco:/eco round $$round:/" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco_$$round.log | grep "^eco round"; \
 	  grep -q "^eco: done" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco_$$round.log || exit 1; \
 	done
-	cp $(RESULTS)/5_4_eco_$(PSI_ECO_ROUNDS).odb $(RESULTS)/5_route.odb
+	cp $< $@
+
+# One more round at each corner alone, slow then fast, timed as sign-off times it
+# (flow/scripts/eco_corner.tcl says why): slew at slow, hold at fast. Each is extracted in a
+# session of its own, as the rounds are.
+SLOW_ROUND := $(shell echo $$(($(PSI_ECO_ROUNDS) + 1)))
+FAST_ROUND := $(shell echo $$(($(PSI_ECO_ROUNDS) + 2)))
+eco-corners: $(STAMPS)/eco_corners.done
+$(STAMPS)/eco_corners.done: $(STAMPS)/eco_corners.sum $(STAMPS)/eco.done $(call missing,$(RESULTS)/5_route.odb)
+	for step in slow:$(SLOW_ROUND) fast:$(FAST_ROUND); do \
+	  corner=$${step%%:*}; round=$${step#*:}; \
+	  PSI_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(ROOT)/$(SCRIPTS)/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_extract_$$round > /dev/null || exit 1; \
+	  grep -q "^eco_extract: done" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco_extract_$$round.log || exit 1; \
+	  PSI_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(ROOT)/$(SCRIPTS)/eco_corner.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=5_4_eco_$$round > /dev/null || exit 1; \
+	  grep "^eco corner:" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco_$$round.log | grep -v "reference pin"; \
+	  grep -q "^eco corner: done" $(FLOW_WORK)/logs/ihp-sg13g2/psi/base/5_4_eco_$$round.log || exit 1; \
+	done
+	cp $(RESULTS)/5_4_eco_$(FAST_ROUND).odb $(RESULTS)/5_route.odb
 	cp $< $@
 
 # Fill, final reports and GDS
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done $(call missing,$(RESULTS)/6_final.gds)
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco_corners.done $(call missing,$(RESULTS)/6_final.gds)
 	$(ORFS) do-finish do-gds
 	cp $< $@
 
@@ -200,7 +221,7 @@ picture-final: $(STAMPS)/final.done
 
 # SHA-256 of each stage's database, so that a later build can be compared byte for byte
 # with the one recorded in runs/ (runs/databases.sha256, written by this target)
-DB_FILES := 3_place.odb 4_cts.odb 5_2_route.odb 5_4_eco_1.odb 5_4_eco_2.odb 5_4_eco_3.odb 5_4_eco_4.odb 6_final.odb
+DB_FILES := 3_place.odb 4_cts.odb 5_2_route.odb 5_4_eco_1.odb 5_4_eco_2.odb 5_4_eco_3.odb 5_4_eco_4.odb 5_4_eco_5.odb 5_4_eco_6.odb 6_final.odb
 db-hashes: $(STAMPS)/final.done
 	{ echo "# SHA-256 of the stage databases of build/, written by make db-hashes (Makefile)"; \
 	  cd $(RESULTS) && sha256sum $(DB_FILES); } > runs/databases.sha256.tmp
