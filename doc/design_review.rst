@@ -316,7 +316,7 @@ Testbench results
 
 The testbench reports these figures, and all 12 runs print ``BENCH PASS``, at
 commit d0b7a97, in the sign-off runs at commits f787769 and ffbef9e, and on
-the layout of commit 053ea02,
+the layouts of commits 053ea02 and 15ae4e1,
 on the RTL and on the synthesized and final netlists.
 
 .. list-table::
@@ -336,7 +336,7 @@ on the RTL and on the synthesized and final netlists.
      - 4
      - Four cycles
 
-The coverage run of the sign-off run on the layout of commit 053ea02 gives
+The coverage run of the sign-off run on the layout of commit 15ae4e1 gives
 99.2% of lines and 98.6% of branches. Their mutation runs catch 27 of 30 mutants in one set
 (three more are proved equivalent) and 19 of 20 in the other, as the runs at
 commit b214e34 did.

@@ -8,7 +8,7 @@ stand in a column along the east side, the segment header pair on the north
 edge and the upper tree macro on the south edge. Signals are routed on Metal2
 to Metal5, the block's power grid uses Metal5 and TopMetal1, and TopMetal2 is
 left to the chip. You can route TopMetal2 over the whole block. The outline is
-final: the block closed timing on it (sign-off on the layout of commit 053ea02).
+final: the block closed timing on it (sign-off on the layout of commit 15ae4e1).
 
 The block faces its neighbours on all four sides: the front end on the west,
 the memory controller on the east, the host link on the north and the trigger
@@ -245,8 +245,10 @@ The block contains full scan with eight chains on ``scan_in[7:0]`` and
 
 No chain changes clock. In shift mode set ``scan_mode`` and ``scan_en`` high
 and drive both clocks at 25 MHz. ``scan_en`` also enables every clock gate.
-In the final netlist (layout of commit 053ea02) chains 0 to 6 hold 1,339 or
-1,340 flops each and chain 7 holds 896, 10,274 in all; the flow's scan report
+In the final netlist (layout of commit 15ae4e1) chains 0 to 6 hold 1,337 to
+1,341 flops each and chain 7 holds 896, 10,274 in all; no chain ends on a
+register that SRAM read data reaches, so ``scan_out`` is never unknown in
+functional operation after reset; the flow's scan report
 (``scan_chains.txt``) gives their order. The SRAM macros are not in the chains, and their BIST
 ports are tied off inside the block.
 
@@ -301,8 +303,8 @@ net that it crosses. The first strap is given by its centre.
 
 The pitch is that of the block's TopMetal1 pins and of the kit's reference
 grid, so your straps and the block's pins form a square mesh. On the workload
-of the power analysis the block draws 96.1 mW, or about 80 mA at 1.20 V (sign-off
-on the layout of commit 053ea02), which is about 3.5 mA a strap, and a 2.2 um TopMetal2 strap
+of the power analysis the block draws 96.3 mW, or about 80 mA at 1.20 V (sign-off
+on the layout of commit 15ae4e1), which is about 3.5 mA a strap, and a 2.2 um TopMetal2 strap
 (14.5 mOhm per square) drops about 7 mV across the block even when it is fed
 from its two ends only.
 
@@ -319,7 +321,7 @@ feed points above to every cell and macro pin. The drop from the pads to those
 feed points, in the chip's TopMetal2 grid and above, is the chip's share and is
 not part of the block's figure. You must keep it within the chip's own budget,
 at the TopMetal2 pitch given above. The block's own drop in that analysis is
-0.149% (1.79 mV) on the worse rail (sign-off on the layout of commit 053ea02). The current at
+0.141% (1.69 mV) on the worse rail (sign-off on the layout of commit 15ae4e1). The current at
 each feed point is not given here; the total above, spread over the 744 ``VDD``
 feed points, is about 0.11 mA a point on average.
 
@@ -338,9 +340,9 @@ shorter. The timing views come from the final constraints without
 their port drivers (``set_driving_cell``), because the timing model would
 count a port's driver into every arc; apply your own drivers at the top. The
 views carry the block's own clock insertion delay (mean arrival at the
-registers 3.142 ns on ``clk_smp`` and 1.188 ns on ``clk_host`` at
+registers 3.115 ns on ``clk_smp`` and 1.173 ns on ``clk_host`` at
 slow_1p08V_125C, from the project's clock report with the slow corner's
-parasitics on the layout of commit 053ea02); the source
+parasitics on the layout of commit 15ae4e1); the source
 latency is yours.
 
 The abstract LEF from OpenROAD has no antenna values, so
@@ -386,9 +388,12 @@ kit's ratio.
        and ``flow/sdc/psi_shift.sdc``
      - ``6_final_views.sdc``
 
-The views come from the signed-off block: ``signoff run signoff/psi.toml``
-was run on the same final database (layout of commit 053ea02), with setup,
-hold and the port register skew met at every corner in both modes. Its
-verdict is in the README.
+The views come from the final database on which ``signoff run
+signoff/psi.toml`` gave SIGNOFF PASS (layout of commit 15ae4e1), with
+setup, hold and the port register skew met at every corner in both modes,
+and on whose final netlist the project's four-state reset run passes. One
+project target stays open, the cell count against its estimate, so the
+block is not signed off on every target of the requirements; the README
+gives the status.
 
 The memory map of the block is in the document "Sebastopol-PSI memory map".

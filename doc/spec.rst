@@ -685,9 +685,10 @@ pins drive at most 64 fF.
 Timing closure is met. Placement showed long paths in the slices, the
 builder, the index and the query engine, and the pipelining described above
 was made for them. The routed block needed four rounds of repair on the routed
-database; after them the sign-off run on the layout of commit 053ea02 met
-setup at the slow corner by +0.137 ns, hold at every corner (worst +0.024 ns,
-fast) and the port register skew, in both modes. The figures of each run
+database and one more at each of the slow and fast corners; after them the
+sign-off run on the layout of commit 15ae4e1 met setup at the slow corner by
++0.064 ns, hold at every corner (worst +0.050 ns, fast) and the port register
+skew, in both modes. The figures of each run
 belong to its run record.
 
 ``psi`` is one flat block with no partitions, so its timing is signed off
@@ -731,8 +732,8 @@ pins, which start at registers beside the pins or, in the walk loop, after
 about 1.7 ns of logic. In the first full pass the SRAM clock pins arrived 0.81
 to 0.90 ns ahead of the registers' mean at slow, and the routed block had 21
 SRAM input pins below zero hold slack at slow (worst -0.264 ns) and 13 at fast
-(worst -0.135 ns). In the final block (layout of commit 053ea02) they arrive
-0.76 to 1.00 ns ahead at slow and 0.34 to 0.43 ns ahead at fast (the project's
+(worst -0.135 ns). In the final block (layout of commit 15ae4e1) they arrive
+0.74 to 0.97 ns ahead at slow and 0.33 to 0.41 ns ahead at fast (the project's
 clock report), and the routed-database repair has mended the hold of every
 SRAM input: sign-off finds no hold miss at any corner.
 
@@ -784,7 +785,7 @@ Status
      - Complete, ``RULES`` = 4
    * - Testbench
      - All 12 runs pass, on the RTL and the netlists, in the sign-off run on
-       the layout of commit 053ea02. See "Sebastopol-PSI design review" for coverage and the
+       the layout of commit 15ae4e1. See "Sebastopol-PSI design review" for coverage and the
        mutants that survive
    * - Synthesis
      - First synthesis made at commit 76883d9 (59,199 logic cells in the
@@ -792,11 +793,12 @@ Status
    * - Floorplan and placement
      - Made
    * - Clock tree, routing, GDS
-     - Made; after four rounds of repair on the routed database, setup, hold,
-       slew, capacitance and the port register skew are met at every corner
-       in both modes (sign-off on the layout of commit 053ea02)
+     - Made; after four rounds of repair on the routed database and one at
+       each of the slow and fast corners, setup, hold, slew, capacitance and
+       the port register skew are met at every corner in both modes
+       (sign-off on the layout of commit 15ae4e1)
    * - IR drop, DRC, LVS
      - Run by sign-off on the routed block: they pass
    * - Cell count
-     - 47,360 logic cells in the final block against the estimate of about
+     - 47,358 logic cells in the final block against the estimate of about
        31,000, at the lowest accepted ``RULES``; listed as open

@@ -314,14 +314,52 @@ table give the causes and fixes.
      - 0 (main rules)
      - 59.2%
      - 1,320,800
+   * - Scan stitch off SRAM read data (6800eb1), empty build, global route
+     - global route, after repair
+     - -0.03
+     - not taken
+     - -0.044 (one SCD pin)
+     - 0
+     - not run
+     - not taken
+     - not taken
+   * - Scan stitch off SRAM read data (6800eb1), routed block, ECO round 4
+     - ECO
+     - -0.177
+     - -0.18
+     - +0.050
+     - 0
+     - 0 (router)
+     - not taken
+     - not taken
+   * - Same, final after round 4; sign-off FAIL (hold at fast on
+       ``scan_in[2]``, slew at slow on an SRAM input)
+     - final, sign-off
+     - +0.064
+     - 0
+     - -0.005 (fast)
+     - 0
+     - 0 (main rules)
+     - not taken
+     - about 1,322,000
+   * - Corner rounds (15ae4e1), final; sign-off PASS
+     - final, sign-off
+     - +0.064
+     - 0
+     - met at every corner (+0.050)
+     - 0
+     - 0 (main rules)
+     - 59.2%
+     - 1,322,050
 
 From the full-pass rows on, clocks are propagated through the built tree.
 The global-route rows use the flow's global-route parasitics; the sign-off
 and ECO rows use the extracted parasitics with sign-off's corner scaling
 (capacitance 1.12 at slow, 0.88 at fast). The records "First full pass: clock tree, routing, GDS and sign-off",
 "Second full pass: a clean checkout, the routed-database ECO, leaf clock
-buffers" and "Third pass: targeted ECO moves on the routed block" give the
-causes and fixes. The ECO round rows give the round's own measurement after
+buffers" and "Third pass: targeted ECO moves on the routed block", "Fourth pass: the
+segment-table mend in a new layout" and "Fifth pass: the four-state run on a
+new layout" give the causes and fixes. The ECO round rows give the round's own measurement after
 routing, on its extraction.
 
 In the 5f2ea60 row the worst clk_smp endpoint is ``u_query_engine.record[47]``,

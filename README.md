@@ -11,18 +11,23 @@ flat block in IHP SG13G2 with nine SRAM macros of the new release (the
 withdrawn 1,024x64 shape is replaced by 512x64 banks).
 
 The block's layout is built from an empty `build/` with the RTL of commit
-053ea02, in which the segment table closes empty segments behind a
-stall of `rec_ready` of any length, keeps each of the newest 256 headers
-right, and counts a later segment's waiting first record in its header, and
-the header read's selects are registered at the read edge. `signoff run
-signoff/psi.toml` gives SIGNOFF PASS on it (30 checks passed), judged in both modes (`func`,
-`shift`) at the slow, typical and fast corners after four rounds of repair on
-the routed database. In `shift` the scan enable is left free, so its paths to the 10,274 scan flops and the clock gates' test
-enables are timed against its budget. Two items stay open, each with a row in
+053ea02 (unchanged since), in which the segment table closes empty segments
+behind a stall of `rec_ready` of any length, keeps each of the newest 256
+headers right, and counts a later segment's waiting first record in its
+header, and the header read's selects are registered at the read edge; the
+scan stitch ends no chain on a register that SRAM read data reaches, and the
+routed database has four rounds of repair and one more at each of the slow
+and fast corners. `signoff run signoff/psi.toml` gives SIGNOFF PASS on it
+(30 checks passed with `--record`, 31 in the run of `tests/signoff.sh`, which
+adds the record check), judged in both modes (`func`, `shift`) at the slow,
+typical and fast corners. In `shift` the scan enable is left free, so its
+paths to the 10,274 scan flops and the clock gates' test enables are timed
+against its budget. The four-state run of the project's own checks passes on
+the placed and the final netlist. One item stays open, with its row in
 `signoff/pending`: the cell count, which is over the estimate at the lowest
-accepted number of rules, and the four-state run of the project's own
-checks, which fails on the placed and the final netlist (section "What is
-closed and what is open"). `tests/signoff.sh` therefore ends OPEN.
+accepted number of rules (section "What is closed and what is open").
+`tests/signoff.sh` therefore ends OPEN, and the block is not signed off on
+every target of the requirements until that row is settled.
 
 ![Final block](runs/psi_final.png)
 
@@ -33,20 +38,22 @@ the upper-level macro south, and the rule slices in the west.
 ## Targets and results
 
 Figures come from the layout built with `make final` from an empty `build/`
-at commit 053ea02 (2 hours 28 minutes to GDS on 8 threads), its views
-(`make views`), `signoff run signoff/psi.toml --record` with the shift
-constraints of this commit (`flow/sdc/psi_shift.sdc` is read by sign-off
+(the stages through the four ECO rounds at commit 6800eb1, the two corner
+rounds and the final stage at commit 15ae4e1, which changes no input of the
+earlier stages; 2 hours 11 minutes to the end of the rounds and 28 minutes
+more to GDS, on 8 threads), its views (`make views`), `signoff run
+signoff/psi.toml --record` (`flow/sdc/psi_shift.sdc` is read by sign-off
 alone, no flow stage reads it), and the project's checks of
-`tests/signoff.sh` run on the same build. Run record "Fourth pass: the
-segment-table mend in a new layout".
+`tests/signoff.sh` run on the same build. Run record "Fifth pass: the
+four-state run on a new layout".
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off: met, +0.137 ns (func, slow); shift +8.06 ns | met |
-| Hold, every corner | met | sign-off: met at slow, typical and fast (worst +0.024 ns, fast, a `hin_data` input) | met |
-| Scan enable in shift | 50% of the 40 ns shift clock | setup +9.41 ns against its own clock, +8.06 ns for the other clock's copy (slow); hold +0.51 ns (fast) | met |
-| Port register skew | 0.5 ns | 0.490 ns (clk_smp) | met |
-| Clock pin slew at typical | 150 ps | 101 ps at most on 10,274 pins | met |
+| Sample clock, slow corner with 5% OCV | 8.70 ns, setup met | sign-off: met, +0.064 ns (func, slow, `rec_data[52]`); shift +9.85 ns | met |
+| Hold, every corner | met | sign-off: met at slow, typical and fast (worst +0.050 ns, fast, an SCD pin) | met |
+| Scan enable in shift | 50% of the 40 ns shift clock | setup +9.85 ns at slow (`scan_en` to a `clk_host` SCE pin); shift hold met at every corner (worst +0.050 ns, fast) | met |
+| Port register skew | 0.5 ns | 0.473 ns | met |
+| Clock pin slew at typical | 150 ps | 109 ps at most (sign-off's clock check) | met |
 | Slew and capacitance limits | Liberty and SDC | none over at any corner | met |
 | Clock tree fanout | at most 8 | 8 on the final database, antenna diodes aside (`tests/clock_report.py`) | met |
 | Record rate | at most 2.0 cycles per record | 2.0 (bench, workload run) | met |
@@ -55,13 +62,13 @@ segment-table mend in a new layout".
 | Outline | about 4:3 | die 2,386.56 x 1,787.94 um (1.335) | met |
 | Starting utilization | 53% | 53.0% at the floorplan | met |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` and `tests/check_targets.py` | met |
-| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.149% (1.79 mV) on the worse rail | met |
-| Power | reported from the workload run | 96.1 mW (41.0 mW in the clock network) | reported |
+| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 0.141% (1.69 mV) on the worse rail (VDD) | met |
+| Power | reported from the workload run | 96.3 mW (41.2 mW in the clock network) | reported |
 | Grid current | DC limits of the technology LEF | `tests/check_em.py` on sign-off's IR report: no segment over | met |
 | DRC, LVS, antennas | clean | no marker (the kit's main rules; extra rules left out as at a release of this size), LVS and antennas pass | met |
 | Scan | eight chains, 0 to 6 on clk_smp, 7 on clk_host | 10,274 scan flops; `tests/scan_shift.py` shifts every chain of the final netlist | met |
-| Reset | no control output unknown after reset | `tests/four_state.py`: fails, see below | open |
-| Cells | about 31,000 | 46,984 logic cells at RULES = 4 in synthesis (98,517 with ABC's buffers), 47,360 in the final database | over the estimate, see below |
+| Reset | no control output unknown after reset | `tests/four_state.py` on the final netlist: no control output unknown, 3,833 records, no race on 10,274 flops | met |
+| Cells | about 31,000 | 46,984 logic cells at RULES = 4 in synthesis (98,517 with ABC's buffers), 47,358 in the final database | over the estimate, see below |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | met |
 | Mutants | 85% of 30, 70% of 20 | 90% of all, 95% of control (four survivors) | met |
 
@@ -79,8 +86,9 @@ commit 053ea02 registered the header read path after the first layout of
 813413e missed setup on it by 1.66 ns. The outline that the 53% starting
 utilization gave is a die of 2,386.56 x 1,787.94 um and a core of 2,371.20 x
 1,750.14 um (4,149,932 um2 of core). No script of an earlier ECO stands
-outside the build: the routed-database ECO is a stage of `make`
-(`flow/eco.mk`) and ran again on the new layout.
+outside the build: the routed-database ECO rounds (`flow/eco.mk`) and the
+corner rounds after them (`flow/scripts/eco_corner.tcl`) are stages of
+`make` and ran on this layout.
 
 `psi` is one flat block with no partitions, so flat timing across a
 hierarchy does not apply to it.
@@ -98,21 +106,25 @@ withdrawn shape and its test, the designed floorplan, pins, grid and scan
 chains, placement with repair, the clock tree, routing with no overflow and
 no DRC violation, antenna repair, the routed-database ECO, setup, hold, clock
 pin slew, and the slew and capacitance limits at every corner in both modes,
-fill, GDS, hand-off views for each corner and an abstract LEF with the antenna
-areas behind its pins (`make views`), the TopMetal2 feed points of the IR
+the four-state reset run on the placed and the final netlist, fill, GDS,
+hand-off views for each corner and an abstract LEF with the antenna areas
+behind its pins (`make views`), the TopMetal2 feed points of the IR
 check, and CI.
 
-Open, each with its row in `signoff/pending`:
+Open, with its row in `signoff/pending`:
 
 - The cell count against the estimate (a project check; sign-off's own size
   check passes).
-- The four-state run (`tests/four_state.py`). On the placed and the final
-  netlist `scan_out[3]` is unknown in 10 of 7,899 cycles of functional
-  traffic: the stitch by location ends chain 3 on
-  `u_record_buffer.dout_hi_1[62]`, the record read-data register, which holds
-  the SRAM model's unknown word after a query reads a record address that has
-  not been written. CI runs the check on the placed netlist and reports the
-  listed miss as open.
+
+The four-state run compiles the kit's flop models with a 0.1 ns clock-to-Q
+delay. In zero delay a flop behind more clock-tree buffers than its driver
+took the driver's new value at the same edge: `u_control.held_arg` behind
+`u_host_link.cmd_word` (24 and 20 cells of clock tree on the layout of commit
+053ea02, with hold slack of +0.33 ns and more at fast there; sign-off finds
+no hold miss on this layout). A race monitor on every flop fails the run on
+any such race, and with the kit's models as they are (`--clock-to-q 0`) the
+run still fails on the clock-tree and final netlists of this layout, on the
+same register (run record "Fifth pass").
 
 Weaknesses found by the bench, the mutants and the runs, listed in the review
 document, section Results, and in the run records: four surviving mutants
@@ -129,7 +141,11 @@ faults check; a fault that removes the sequence check is caught by the
 saturation run alone (by its bound of 1,024 record rows a query); an
 asynchronous clear of the far FIFO halves alone (the plan's form of row C3)
 passes the bench in zero-delay simulation (review document, sections
-"Planted faults" and the table); setup at the slow corner is met by a small
+"Planted faults" and the table); the ECO rounds choose the port budgets'
+reference registers without wires and with both corners loaded, unlike
+sign-off, so their port-path figures can differ from sign-off's by tens of
+picoseconds (the corner rounds after them time hold at fast and slew at slow
+as sign-off does, and do not repair setup); setup at the slow corner is met by a small
 margin on many paths (`rec_data` outputs, query-engine tags), so any later
 change needs its timing looked at first; the kit's extra DRC rules are left
 out of the sign-off configuration as at a release of this size, and were not
@@ -166,9 +182,11 @@ the targets that sign-off does not judge (`tests/check_targets.py`), grid
 current against the technology LEF (`tests/check_em.py`), the scan shift and
 the four-state reset test on the final netlist, and the clock report. It
 ends with FAIL, or with OPEN where every failure, the command's and the
-project's, has a row in `signoff/pending`. From an empty `build/` at commit
-053ea02 the flow took 2 hours 27 minutes to GDS on 8 threads (detailed route
-about 30 minutes, the ECO stage's four rounds about 70 minutes).
+project's, has a row in `signoff/pending`. From an empty `build/` the flow took
+2 hours 11 minutes to the end of the four ECO rounds on 8 threads (detailed
+route and fill 35 minutes, the rounds 84 minutes; stages at commit 6800eb1),
+then 23 minutes for the two corner rounds and 5 for the final stage (commit
+15ae4e1).
 `make db-hashes` writes the SHA-256 of the stage databases to
 `runs/databases.sha256`, to compare a later build with. Variables set on
 make's command line count as inputs of every stage, so set `FLOW_HOME` and
@@ -176,7 +194,7 @@ make's command line count as inputs of every stage, so set `FLOW_HOME` and
 files count as inputs of synthesis, so a change to either redoes the flow.
 
 Other targets: `make platform`, `synth`, `floorplan`, `place`, `cts`,
-`route`, `eco`, `final` (stages of OpenROAD-flow-scripts with the project's
+`route`, `eco`, `eco-corners`, `final` (stages of OpenROAD-flow-scripts with the project's
 own Tcl hooks, each redone when the content of its inputs changes), and
 `make picture` and `make picture-final` for the layout pictures. The
 databases are kept under `build/`.
