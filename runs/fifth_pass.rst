@@ -148,6 +148,12 @@ corner alone and the parasitics read before the constraints
 is above 90% of the limit gets the next larger drive where hold allows; at
 fast, hold is repaired to the flow's 0.05 ns margin.
 
+A first form of this stage repaired hold at fast alone; its sign-off run
+passed the slack check and failed the electrical one on the same pin, which
+the first run had failed too and which had been missed in reading it. The
+stage was then given the slow round and run again from the routed database
+of round 4.
+
 The two rounds took 23 minutes (commit 15ae4e1)::
 
    eco corner: slow: before setup WNS 0.063 ns, hold WNS 0.108 ns, 0 hold violations,
