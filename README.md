@@ -169,9 +169,10 @@ floorplan and scan check, the feed-point check and its bad case, the scan
 shift, four-state and targets checks on the placed database, and
 `signoff run --early` on the placed database. A step that fails and has a
 row of its own in `signoff/pending` is printed as a failure and leaves the
-run OPEN (exit 0); any other failure fails it. At commit cb6c897 it took
-16 minutes 44 seconds from a clean clone with an empty HOME, and ended OPEN
-with the four-state step as the listed miss.
+run OPEN (exit 0); any other failure fails it. At commit ad9691c it took
+12 minutes 22 seconds from a clean clone with an empty HOME, and ended PASS
+(the four-state step passed on the placed netlist; the cell count is not a
+step of `make ci`).
 
 `make signoff` rebuilds every result from the committed files to GDS, writes
 the hand-off views (`make views`), and runs `signoff run signoff/psi.toml`
